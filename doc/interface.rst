@@ -1,0 +1,242 @@
+tenino_dpd interface
+====================
+
+This is what the block shows at its ports and registers. The number formats and
+the arithmetic are those of the specification (doc/plan.rst).
+
+Ports
+-----
+
+=====================  =====  =====  ==========================================
+port                   dir    edge   function
+=====================  =====  =====  ==========================================
+clk_core               in     south  core clock, 115 MHz
+rst_core_n             in     south  core reset, active low, asynchronous
+pclk                   in     south  APB clock, 50 MHz, asynchronous to clk_core
+presetn                in     south  APB reset, active low, asynchronous
+drv_in_i[15:0]         in     west   drive sample I, Q1.15
+drv_in_q[15:0]         in     west   drive sample Q, Q1.15
+drv_in_valid           in     west   the sample is valid
+drv_in_gate            in     west   RF pulse gate
+drv_out_i[15:0]        out    east   predistorted sample I, Q1.15
+drv_out_q[15:0]        out    east   predistorted sample Q, Q1.15
+drv_out_valid          out    east   drv_in_valid nine cycles earlier
+drv_out_gate           out    east   drv_in_gate nine cycles earlier
+fb_fwd_i[15:0]         in     north  forward sample I, Q1.15
+fb_fwd_q[15:0]         in     north  forward sample Q, Q1.15
+fb_rfl_i[15:0]         in     north  reflected sample I, Q1.15
+fb_rfl_q[15:0]         in     north  reflected sample Q, Q1.15
+fb_valid               in     north  the feedback samples are valid
+apb_psel               in     south  APB select
+apb_penable            in     south  APB enable
+apb_pwrite             in     south  APB write
+apb_paddr[15:0]        in     south  byte address, bits 1:0 ignored
+apb_pwdata[31:0]       in     south  write data
+apb_prdata[31:0]       out    south  read data
+apb_pready             out    south  transfer complete
+apb_pslverr            out    south  transfer error
+scan_en                in     south  scan shift enable
+test_mode              in     south  test mode, bypasses the reset synchronizers
+scan_in[7:0]           in     south  scan chain inputs
+scan_out[7:0]          out    south  scan chain outputs
+=====================  =====  =====  ==========================================
+
+Drive in, drive out and feedback each have a register next to the pins, clocked
+by clk_core, with no logic between. The APB outputs come straight from pclk
+registers. In functional mode scan_en and test_mode are low.
+
+Drive path
+----------
+
+A sample is captured from the drive-in pins at a rising edge of clk_core and its
+result leaves the drive-out register at the ninth edge after. drv_out_valid and
+drv_out_gate are the input flags of that sample. A sample whose valid flag is low
+counts as zero in every output that it reaches. drv_out_i and drv_out_q are
+driven in every cycle, valid or not.
+
+The field loop must send zero or invalid drive while the gate is low. A valid,
+non-zero sample with the gate low is still processed, but sets the status flag
+GATE_LEAK, and it stops the refill for as long as it lasts (see Conflicts).
+
+Register map
+------------
+
+Byte addresses on apb_paddr. Bits 1:0 are ignored. Registers marked pclk answer
+in the APB clock domain alone. All others need the core and cross the bridge.
+
+=================  ======  =====  ============================================
+address            name    type   content
+=================  ======  =====  ============================================
+0x0000             ID      R      pclk; 0x5444_0001 with TAPS in bits 15:8
+0x0004             BRIDGE  R      pclk; bit 0 CORE_READY
+0x0010             COMMAND W      bit 0 ARM, bit 1 FIT, bit 2 CLEAR,
+                                  bit 3 REFILL; reads 0
+0x0014             STATUS  R      see below
+0x0018             LAMBDA  RW     bits 23:0, Q1.23, reset 0x7E_B852 (0.99)
+0x001C             GNORM   RW     bits 23:0, Q4.20, reset 0x10_0000 (1.0)
+0x0020             CAPSTRT RW     bits 15:0, cycles, reset 0
+0x0024             FBDELAY RW     bits 7:0, cycles, reset 0
+0x0100 + 8j        COEF_I  RW     w_j.I, Q4.20 in bits 23:0, j < K;
+                                  reads sign-extended
+0x0104 + 8j        COEF_Q  RW     w_j.Q, likewise
+0x1000 + 4a        CAPDRV  R      drive buffer word a (I 31:16, Q 15:0)
+0x1800 + 4a        CAPFWD  R      forward buffer word a
+0x2000 + 4a        CAPRFL  R      reflected buffer word a
+0x4000 + 0x800 m
+ + 8i              TBL_E   R      table m, word i: E.I 31:16, E.Q 15:0
+ + 8i + 4          TBL_S   R      table m, word i: S.I 31:16, S.Q 15:0
+0x6000 + 8a        PMAT_I  R      matrix word a, P.I
+0x6004 + 8a        PMAT_Q  R      matrix word a, P.Q
+=================  ======  =====  ============================================
+
+Unused bits read as zero and are ignored on writes. An access to an address not
+in the table, a write to a read-only address, a table m of TAPS or above, or a
+coefficient j of K or above completes with apb_pslverr high and prdata zero.
+
+STATUS bits:
+
+=====  ===========  ==========================================================
+bit    name         meaning
+=====  ===========  ==========================================================
+0      ARMED        armed, waiting for the pulse gate
+1      CAPTURING    a capture window is open
+2      CAP_GOOD     a good capture is held; cleared by ARM
+3      CAP_SHORT    the gate was low inside the drive window; cleared by ARM
+4      CAP_FB_GAP   fb_valid was low inside the feedback window; cleared by ARM
+5      FIT_BUSY     a fit or its refill is running
+6      REFILLING    the refill is running
+7      FIT_DONE     the last fit and refill finished; cleared by an accepted FIT
+8      ARM_REFUSED  sticky: an ARM was refused
+9      FIT_REFUSED  sticky: a FIT was refused
+10     PARTIAL      sticky: the input register held gate high while REFILLING
+11     GATE_LEAK    sticky: valid non-zero drive arrived with the gate low
+18:16  LOADED       loaded flag of taps 2 to 0
+=====  ===========  ==========================================================
+
+Sticky bits are cleared by COMMAND.CLEAR, which takes effect before the other
+bits of the same write.
+
+Commands
+~~~~~~~~
+
+=====================================  =====================================
+state when written                     outcome
+=====================================  =====================================
+ARM, idle                              CAP_GOOD, CAP_SHORT and CAP_FB_GAP
+                                       clear, ARMED sets
+ARM, while ARMED or CAPTURING          refused, ARM_REFUSED sets
+ARM, while FIT_BUSY                    refused, ARM_REFUSED sets
+FIT, CAP_GOOD and not FIT_BUSY         accepted: FIT_DONE clears, FIT_BUSY
+                                       sets
+FIT, ARMED or CAPTURING                refused, FIT_REFUSED sets
+FIT, no good capture                   refused, FIT_REFUSED sets
+FIT, while FIT_BUSY                    refused, FIT_REFUSED sets
+REFILL, not FIT_BUSY                   accepted: the tables are refilled from
+                                       the coefficients as they stand, with
+                                       FIT_BUSY and REFILLING set and
+                                       FIT_DONE cleared until it ends
+REFILL, while FIT_BUSY                 refused, FIT_REFUSED sets
+COEF write, while FIT_BUSY             completes with apb_pslverr, no change
+several commands in one write          decided in the order CLEAR, ARM, FIT,
+                                       REFILL, each seeing the state that the
+                                       ones before left
+=====================================  =====================================
+
+A capture may be fitted more than once. Each fit starts from the coefficients in
+use, so a second fit continues the adaptation. Coefficients written over APB
+take effect in the tables only after a REFILL or a fit.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+After ARM, the first output sample with drv_out_gate high is sample c = 0. The
+drive buffer word a is output sample CAPSTRT + a, and the forward and reflected
+buffer words a are feedback sample CAPSTRT + FBDELAY + a, where feedback sample
+c is what the feedback pins held just before the clock edge that produced output
+sample c. Both windows are 512 cycles long. CAPTURING is set from c = 0 to the
+end of the later window, and then CAP_GOOD is set unless CAP_SHORT or CAP_FB_GAP
+is.
+
+Fit results
+~~~~~~~~~~~
+
+While FIT_BUSY is high, COEF, TBL and PMAT reads return words that the fit is
+changing, and their order against the fit is free. After FIT_DONE, COEF holds
+the new coefficients, each table holds the refilled points and PMAT holds the
+final matrix in words 0 to NW - 1. A TBL read returns the SRAM word whether or
+not the tap is loaded, so a table that was never refilled reads undefined.
+
+Bridge timing
+~~~~~~~~~~~~~
+
+An access that needs the core holds apb_pready low while the request crosses to
+clk_core and the response crosses back, which is about 8 pclk cycles for a
+register. A memory read then waits for a cycle in which the memory is free
+(next section). A memory read that finds no free cycle within 1024 clk_core
+cycles completes with apb_pslverr high and prdata zero.
+
+Conflicts
+---------
+
+Requests that meet on one memory are served in this order:
+
+==================  ======================================================
+memory              users, first to last
+==================  ======================================================
+gain table m        drive-path read, refill write, APB read
+capture buffer      capture write or fit read, APB read
+matrix SRAM         fit engine, APB read
+==================  ======================================================
+
+A lower user takes the first cycle that the higher ones leave free. The drive
+path reads table m in every cycle in which its delayed sample is non-zero, so a
+refill of table m waits while non-zero drive flows, and an APB read of table m
+waits as well. The outcomes on one word are:
+
+* Drive read against refill write of the same word: the drive read sees the old
+  word in the cycle it reads. A refill cycle changes no drive output until the
+  loaded flag is set, except in a later refill, where a pulse may run on a table
+  of mixed old and new words (PARTIAL reports it).
+* APB read against refill write of the same word: the APB read returns the word
+  as it stands in the cycle of the read. The order is free, and software that
+  needs the new word waits for FIT_DONE.
+* APB read of a capture buffer during a capture: it returns the word as it
+  stands when read, and the order against the capture is free.
+* APB read of the matrix during a fit: as for the tables.
+* A register write and a command in flight at once cannot happen, because the
+  bridge carries one access at a time.
+
+Resets
+------
+
+rst_core_n resets the core: the drive pipeline (all outputs zero, valid and gate
+low), the loaded flags (every tap back to its reset gain), the coefficients (to
+the reset coefficients), the capture and fit state, and the core registers
+(LAMBDA, GNORM, CAPSTRT, FBDELAY, STATUS) to their reset values. The SRAM
+contents are kept but unused. presetn resets the APB slave only. A reset of one
+domain alone leaves the other running:
+
+* While the core is in reset, drive and feedback samples are ignored, and an APB
+  access that needs the core completes at once with apb_pslverr high. An access
+  that was waiting for the core when rst_core_n fell completes the same way. A
+  register write that had already crossed may have taken effect before the
+  reset cleared it.
+* While the APB side is in reset, apb_pready is low, and an access that is
+  presented is stretched until the reset has ended. The core keeps its
+  registers and any fit. A request that had crossed to the core before presetn
+  fell completes there whole, or not at all.
+
+Both resets are synchronized: the internal reset is released at the second
+rising edge of its own clock with the reset pin high. The first drive sample
+accepted after rst_core_n is the one at the third rising edge of clk_core with
+rst_core_n high, and its output leaves the drive-out register nine edges later.
+The first APB access after presetn may be set up at the third rising edge of
+pclk with presetn high. An access to a core register is accepted once
+CORE_READY is set, which takes up to four pclk cycles after the core's reset
+ends.
+
+Each reset must stay low for at least 10 clk_core cycles and 4 pclk cycles,
+whichever is longer (87 ns at the nominal clocks). That is long enough for the
+reset synchronizers, for the other side to see the reset, and for a bridge
+handshake that the reset interrupted to settle before either side starts
+another. Both resets may be asserted in any order and at any time.

@@ -1,0 +1,402 @@
+tenino_dpd specification
+========================
+
+tenino_dpd is the adaptive predistortion linearizer between the field-loop
+controller and the DAC interface of the klystron drive in the pulsed-linac LLRF
+controller. It is hardened as one flat IHP SG13G2 block at 115 MHz. A nine-cycle
+drive path applies a memory polynomial through one gain table per memory tap.
+During the RF pulse a capture unit records drive, forward and reflected IQ.
+Between pulses a fit engine solves for new polynomial coefficients by recursive
+least squares (RLS) in indirect-learning form and refills the tables. Control and
+readback run over APB on their own clock.
+
+This document fixes every number format, rounding and saturation, so that the
+reference model in ``model/`` and the RTL give the same bits. The ports, the
+register map, the resets and the outcome of conflicting requests are in the
+interface specification (doc/interface.rst).
+
+Parameters and notation
+-----------------------
+
+===========  =====================================================  ========
+name         meaning                                                 value
+===========  =====================================================  ========
+TAPS         memory taps, package constant in ``tenino_dpd_pkg``      2
+K            fitted coefficients, 3 TAPS                             6
+NW           stored words of the matrix P, K(K+1)/2                  21
+NU           RLS updates of one fit, 256 for TAPS up to 2, else 255  256
+===========  =====================================================  ========
+
+TAPS may be set from 1 to 3. The layout is made for TAPS = 2 only (six macros).
+
+A format Qa.b is a two's-complement number of a+b bits with b fraction bits.
+All integer arithmetic below is exact unless a rounding is named:
+
+* ``rnd(v, s)`` is round half up at bit s: floor((v + 2^(s-1)) / 2^s).
+* ``rnd0(v, s)`` is round to nearest with ties away from zero:
+  sign(v) floor((|v| + 2^(s-1)) / 2^s).
+* ``satN(v)`` clamps v to the N-bit two's-complement range.
+* ``>>`` is an arithmetic shift right (floor).
+
+Drive path
+----------
+
+The drive path takes one complex sample x = (I, Q) in Q1.15 per cycle with its
+valid and gate flags. A sample with valid low is replaced by zero right after the
+input port register, so it enters the delay line as a zero sample. Valid and gate
+travel beside the data, and the output shows the input flags nine cycles later.
+There is no stall and no blanking: every output is the full sum over the taps.
+
+For the sample x(n) entering the delay line:
+
+1. ``p = I^2 + Q^2`` exactly (Q2.30, at most 2^31).
+2. ``u = min(65535, p >> 14)``, the table coordinate in Q0.16. u saturates to
+   0xFFFF at |x|^2 = 1.0 and above.
+3. ``z = (x == 0)``, the tap's skip flag.
+
+The index of tap m is ``i = u(n-m)[15:8]`` and its fraction is
+``f = u(n-m)[7:0]``. A table word holds the entry E and slope S of point i, each
+as I and Q in Q2.14. The interpolated gain of tap m is kept exact::
+
+    g = E * 256 + S * f          (I and Q alike, Q2.22, in 24 bits)
+
+g lies between the two neighbouring table points for every word that the refill
+writes, so it fits 24 bits. The output is::
+
+    acc   = sum over m of x(n-m) * g_m        (complex, units 2^-37)
+    out.I = sat16(rnd0(acc.I, 22))
+    out.Q = sat16(rnd0(acc.Q, 22))
+
+with x(n-m) * g = (xI gI - xQ gQ, xI gQ + xQ gI). This is the only rounding of the
+drive path.
+
+Tap m reads its table only when its own delayed sample x(n-m) is non-zero. A
+skipped read is exact, because its product is zero, and it leaves a cycle in
+which the refill may write tap m's table.
+
+Until a tap's table has been refilled once after rst_core_n, the tap uses its
+reset gain in place of the table word: E = 1.0 (0x4000, 0) for tap 0 and E = 0
+for the other taps, S = 0 for all. A loaded flag for each tap, cleared by
+rst_core_n and set when the refill has written the last word of that table,
+selects the table. The path is therefore the exact identity from the first
+sample after a reset, while the SRAM contents are still undefined.
+
+Pipeline
+~~~~~~~~
+
+The latency from the input port register to the output port register is exactly
+9 cycles for every value of TAPS. Edge k is the k-th rising edge of clk_core after
+the sample is captured at the pins.
+
+=====  ========================================================  =================
+edge   work                                                      registers
+=====  ========================================================  =================
+0      input port register                                       x, valid, gate
+1      zero if invalid; partial products of I^2 and Q^2          carry-save sums
+2      carry-propagate add, saturate to u, zero flag             u, x, z
+3      table address at the SRAM pins (tap m from its delay       SRAM input latch
+       register)
+4      table word at the SRAM output pins, or the reset gain     E, S (64 bits a tap)
+5      interpolation g = 256 E + S f                             g (I, Q, 24 bits)
+6      partial products of the four 16 x 24 products             carry-save a tap
+7      complex products                                          41-bit I, Q a tap
+8      sum over the taps                                         43-bit I, Q
+9      round and saturate                                        output port register
+=====  ========================================================  =================
+
+The delay line carries u, x and z with one register stage per tap. Tap 0
+addresses its table from the edge-2 register, and tap m from its own delay
+register, which is placed at that tap's table. All taps therefore run in step on
+their own samples.
+
+Table word
+~~~~~~~~~~
+
+The 64-bit SRAM word interleaves entry and slope bits of equal weight, with the I
+half at the high end of the macro and the Q half at the low end, so that each
+interpolation bit sits under the output pins that feed it:
+
+=========  ============
+SRAM bit   content
+=========  ============
+32+2k      E.I[k]
+33+2k      S.I[k]
+2k         E.Q[k]
+2k+1       S.Q[k]
+=========  ============
+
+for k = 0 to 15. APB readback shows the logical fields (doc/interface.rst).
+
+Capture
+-------
+
+Software arms one capture at a time. Once armed, the capture unit waits for the
+first output sample with drv_out_gate high and counts output samples from it
+(c = 0 for that sample). The drive buffer stores the output samples
+c = CAP_START to CAP_START + 511, and the forward and reflected buffers store the
+feedback samples c = CAP_START + FB_DELAY to CAP_START + FB_DELAY + 511. The
+feedback sample c is the value that the feedback port register holds after the
+same clock edge as output sample c. A buffer word holds I in bits 31:16 and Q in
+bits 15:0. The windows are counted in clock cycles, never in valid samples.
+
+The capture is good when drv_out_gate is high for every sample of the drive
+window and fb_valid is high for every sample of the feedback window. Otherwise
+the status reports a short pulse or a feedback gap and the fit refuses the
+capture. The capture always runs to the end of both windows.
+
+Fit
+---
+
+A fit starts on a software trigger after a good capture, from the coefficients in
+use and from P = I. It runs NU updates on every other sample, with n = TAPS - 1 +
+2k for k = 0 to NU - 1, so that every sample n - m lies inside the window.
+
+Coefficients
+~~~~~~~~~~~~
+
+The coefficient vector w has K complex entries in Q4.20. Entry j = 3m + o belongs
+to tap m and odd order 2o + 1. The postdistorter predicts the drive sample as
+w^H u, the sum of conj(w_j) u_j, so the gain polynomial of tap m is::
+
+    g_m(r) = conj(w_3m) + conj(w_3m+1) r + conj(w_3m+2) r^2
+
+The reset coefficients are w_0 = 1.0 (0x100000) and zero elsewhere, which matches
+the reset gains.
+
+Number formats
+~~~~~~~~~~~~~~
+
+======================  ========  ===================================
+quantity                format    held in
+======================  ========  ===================================
+lambda (LAMBDA)         Q1.23     register, 0.5 to 1 - 2^-23
+gain norm. (GNORM)      Q4.20     register
+capture samples         Q1.15     capture buffers
+lambda^-1, ell, q, r    Q2.22     fit registers
+basis u, error e, e'    Q2.22     fit registers
+pi, denominator         Q6.18     fit registers
+h                       Q4.20     fit registers
+w                       Q4.20     fit registers
+P                       Q8.24     matrix SRAM, 32-bit I and Q
+P operand               Q8.16     P >> 8
+======================  ========  ===================================
+
+The multiply-accumulate unit multiplies two 24-bit signed operands and adds the
+48-bit product, or its negation, to a 56-bit accumulator that starts from a
+preload value. No sum below can overflow 56 bits. Every result leaves the
+accumulator through ``sat24(rnd(acc, s))`` or, for P, ``sat32(rnd(acc, s))``.
+
+Division
+~~~~~~~~
+
+The restoring divider returns ``DIV(N, D) = min(2^23 - 1, floor(2^N / D))`` for
+a positive D of up to 24 bits. It is used twice:
+
+* at the start of a fit, ``linv = DIV(45, LAMBDA)`` (lambda^-1 in Q2.22), and
+  ``ell = linv - 2^22`` (lambda^-1 - 1);
+* in each update, ``r = DIV(40, max(den, 1))``.
+
+One update
+~~~~~~~~~~
+
+All vectors have K entries, indexed by j, with j = 3m + o. Complex products are
+formed from four real products in the same accumulator.
+
+1. Basis. For each tap m, with f = fwd[n - m] from the forward buffer::
+
+       y.I  = sat24(rnd(GNORM * f.I, 13))          Q2.22
+       y.Q  = sat24(rnd(GNORM * f.Q, 13))
+       a    = sat24(rnd(y.I^2 + y.Q^2, 24))        |y|^2 in Q4.20
+       u3.I = sat24(rnd(y.I * a, 20))              likewise Q
+       a2   = sat24(rnd(a * a, 20))                |y|^4 in Q4.20
+       u5.I = sat24(rnd(y.I * a2, 20))             likewise Q
+
+   and u_3m = y, u_3m+1 = u3, u_3m+2 = u5.
+
+2. Target. ``d = drive[n] * 2^7`` (Q2.22), I and Q alike.
+
+3. Gain vector. The stored upper triangle gives P~_ij = P_ij for i <= j and
+   conj(P_ji) for i > j, with operand ``Po = P~ >> 8``::
+
+       pi_i = sat24(rnd(sum_j Po_ij u_j, 20))                   Q6.18
+
+4. Denominator::
+
+       den = sat24(rnd(LAMBDA * 2^17 + sum_j (u_j.I pi_j.I + u_j.Q pi_j.Q), 22))
+
+   and ``r = DIV(40, max(den, 1))``.
+
+5. Prediction error, e = d - w^H u::
+
+       e.I = sat24(rnd(d.I 2^20 - sum_j (w_j.I u_j.I + w_j.Q u_j.Q), 20))
+       e.Q = sat24(rnd(d.Q 2^20 - sum_j (w_j.I u_j.Q - w_j.Q u_j.I), 20))
+
+6. Scale factors. ``q = sat24(rnd(linv r, 22))``, and e' = r conj(e)::
+
+       e'.I = sat24(rnd(r e.I, 22))
+       e'.Q = sat24(rnd(-(r e.Q), 22))
+
+7. ``h_i = sat24(rnd(q pi_i, 20))`` for I and Q (Q4.20).
+
+8. Coefficients, w += pi e'::
+
+       w_j.I = sat24(rnd(w_j.I 2^20 + pi_j.I e'.I - pi_j.Q e'.Q, 20))
+       w_j.Q = sat24(rnd(w_j.Q 2^20 + pi_j.I e'.Q + pi_j.Q e'.I, 20))
+
+9. Matrix, P = lambda^-1 P - h pi^H, for i <= j, with Po = P_ij >> 8 from before
+   the update::
+
+       P_ij.I = sat32(rnd(P_ij.I 2^14 + ell Po.I - (h_i.I pi_j.I + h_i.Q pi_j.Q), 14))
+       P_ij.Q = sat32(rnd(P_ij.Q 2^14 + ell Po.Q - (h_i.Q pi_j.I - h_i.I pi_j.Q), 14))
+
+   On the diagonal only the I line is formed, and P_ii.Q is written as zero.
+
+Every quantity of steps 3 to 9 comes from the values of the same update: pi and
+h from the old P, the error from the old w. This is the exponentially weighted
+RLS with k = r pi, w += k e* and P = lambda^-1 (P - k pi^H).
+
+Matrix storage
+~~~~~~~~~~~~~~
+
+The upper triangle is stored row by row: P_ij with i <= j at word
+``i K - i (i - 1) / 2 + (j - i)``. A word holds P.I in bits 63:32 and P.Q in
+bits 31:0. The fit writes P = I (P_ii.I = 2^24, all else zero) into words 0 to
+NW - 1 before its first update.
+
+Cycle budget
+~~~~~~~~~~~~
+
+One pipelined multiplier serves every product, four real products to a complex
+one. At K = 6 an update takes 345 multiplier cycles:
+
+==========================================  =======
+phase                                       cycles
+==========================================  =======
+basis of the TAPS samples, 9 a tap            18
+pi = P u                                     144
+denominator                                   12
+prediction error                              24
+q and e'                                       3
+h                                             12
+w update                                      24
+P update, 15 off-diagonal x 6, 6 diagonal    108
+x 3
+total                                        345
+==========================================  =======
+
+The prediction error does not depend on r, so the divider runs beside it. 256
+updates take 88,320 cycles and the refill 2,056, so the design goal is 95,000
+cycles for fit and refill together, against the required 100,000. The count
+grows with K^2: at TAPS = 3 it is about 184,000.
+
+Refill
+------
+
+For each tap m and each point i = 0 to 256, with ``ri = i 2^14`` (i/256 in
+Q2.22) and ``ri2 = i^2 2^6`` (i^2/65536 in Q2.22)::
+
+    p_i.I = sat16(rnd(  w_3m.I 2^22 + w_3m+1.I ri + w_3m+2.I ri2 , 28))
+    p_i.Q = sat16(rnd(-(w_3m.Q 2^22 + w_3m+1.Q ri + w_3m+2.Q ri2), 28))
+
+The sign of the Q line conjugates the coefficients. Word i of the table gets
+``E = p_i`` and ``S = sat16(p_(i+1) - p_i)`` for i = 0 to 255. The refill writes
+a tap's table only in a cycle in which that tap skips its read, which is every
+cycle while the field loop sends zero or invalid drive between pulses. If a pulse
+starts during a refill, the drive path keeps the table, the refill waits, and the
+status records that a pulse ran on a partly refilled table. The loaded flag of a
+tap is set once its word 255 is written, and the fit is done when every tap is
+refilled. COMMAND.REFILL runs the refill alone from the coefficients as they
+stand, for example after software has written them.
+
+Units
+-----
+
+Each module is in its own file under ``rtl/``. SRAMs, clock gates and
+synchronizers are instances of wrappers.
+
+=====================  =======================================================
+module                 function
+=====================  =======================================================
+tenino_dpd             top level: ports, reset synchronizers, clock gates
+dpd_drive_path         S0 to S9, delay line, tables, loaded flags
+dpd_capture            capture control and the three capture buffers
+dpd_fit_engine         RLS sequencer, coefficients, refill, matrix SRAM
+dpd_mac                pipelined 24 x 24 multiply-accumulate
+dpd_divider            restoring divider
+dpd_apb_slave          APB protocol and the pclk side of the bridge
+dpd_core_regs          core side of the bridge, registers, readback arbitration
+dpd_sram_512x32        wrapper of RM_IHPSG13_1P_512x32_c2_bm_bist
+dpd_sram_256x64        wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
+dpd_sram_64x64         wrapper of RM_IHPSG13_1P_64x64_c2_bm_bist
+dpd_clock_gate         wrapper of sg13g2_slgcp_1
+dpd_sync               two-flop synchronizer
+dpd_reset_sync         reset synchronizer with test bypass
+=====================  =======================================================
+
+The SRAM wrappers tie the BIST inputs off, A_DLY high and the bit masks high
+(every write is a full word). Each read is registered at the macro's output pins
+with no logic in between, so read data is available two cycles after the
+request: the macro latches the request at the next edge and the output register
+takes the data at the edge after.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Between the fit engine and the capture unit, the fit reads the drive and forward
+buffers (``fit_drv_rd``, ``fit_drv_addr[8:0]``, ``fit_fwd_rd``,
+``fit_fwd_addr[8:0]``) and gets the registered words (``cap_drv_rdata``,
+``cap_fwd_rdata``) two cycles later. The fit has priority over APB readback, and
+capture writes never meet fit reads, because an arm is refused while a fit runs
+and a trigger while a capture is armed.
+
+Between the fit engine and the drive path, each tap m has a write request
+(``refill_req[m]``, ``refill_addr[7:0]``, ``refill_word[63:0]`` in the logical
+order E.I, E.Q, S.I, S.Q from bit 63 down), held until ``refill_ack[m]`` shows
+the cycle in which it was written, and ``refill_done[m]``, a one-cycle pulse after
+the last word, which sets the loaded flag.
+
+APB readback of memories reaches each memory owner as a request
+(``*_rb_req``, ``*_rb_addr``) that is held until ``*_rb_ack``, with the word
+registered at the pins two cycles after the access.
+
+Clocks and resets
+-----------------
+
+==========  ========  ===================================================
+clock       period    domain
+==========  ========  ===================================================
+clk_core    8.695 ns  drive path, capture, fit engine, core registers
+pclk        20 ns     APB slave, pclk side of the bridge
+both        40 ns     scan shift (mode shift)
+==========  ========  ===================================================
+
+pclk is asynchronous to clk_core. Setup uncertainty is 0.26 ns and hold
+uncertainty 50 ps in every mode. Timing is signed off at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold at the fast corner as well.
+
+Every register reset is asynchronous in assertion and released through a
+two-flop reset synchronizer in its own clock. test_mode selects the raw reset pin
+in place of the synchronized one, so that the tester holds the resets during
+scan. The crossings are:
+
+* APB requests to clk_core by a four-phase request and acknowledge handshake
+  with held address and data, and responses back the same way;
+* the core-ready flag to pclk by a two-flop synchronizer.
+
+The handshake data registers in both directions have no reset, so an
+asynchronous reset of one side never changes a word while the other side samples
+it. Only the request and acknowledge flags are reset. The minimum reset lengths
+of doc/interface.rst let an interrupted handshake settle before either side can
+start another.
+
+The fit engine, the capture unit and the APB registers are clock-gated through
+wrappers of sg13g2_slgcp_1 whose test enable is scan_en.
+
+Test
+----
+
+Full scan uses eight chains of mux-scan flops: seven in clk_core and one in pclk.
+No chain mixes clocks or ends on a synchronizer's first stage. The scan ports
+stand in the RTL with scan_out tied low, and the chains are stitched in the
+layout after a first global placement, by location. In mode shift both clocks run
+at 25 MHz, scan_en is high and test_mode is high.
