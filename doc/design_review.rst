@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Every finding below was accepted and the
+specification carries its fix. The last column names the testbench run
+(``+test=NAME``), model test or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Blanking the output outside the pulse gate cut each tap's memory tail.
+       At TAPS = 2, a pulse that ends on a sample of 0.5 with a tap-1 gain of
+       (-0.0625, 0.03125) needs (-1024, 512) at the next output, and blanking
+       gave 0.
+     - serious
+     - No blanking. Every output is the full sum. Tap m skips its table read
+       only when its own delayed sample is zero, and only then may the refill
+       write its table.
+     - ``+test=tail`` (pulse ends and non-zero samples outside the gate
+       against the model), ``+test=workload`` (refill on zero drive within
+       the cycle goal)
+   * - R2
+     - Rounding the interpolated gain to Q2.14 before the product. Entry
+       0x2000, slope 0x0001 and x = (0x8094, 0), so u = 0xFDB1 and frac 177,
+       give -16311 with the exact gain and -16312 with the rounded one.
+     - serious
+     - The gain is carried exactly (Q2.22 in 24 bits), the products are
+       16 x 24, and the output is rounded once.
+     - ``+test=drive`` (small slopes and rounding ties against the model),
+       model test of the example
+   * - R3
+     - The tables are undefined after reset. With rst_core_n released alone
+       while valid and gate stay high, the first sample met an unwritten table
+       or an initialization on the single port. Unity in every table also
+       made the output x(n) + x(n-1).
+     - serious
+     - Reset gains of 1 for tap 0 and 0 for the others, selected by a loaded
+       flag per tap until the first refill of that table. The path is the
+       identity from the first sample.
+     - ``+test=core_reset`` (rst_core_n alone mid-pulse at its minimum
+       length, output equal to input from the first sample); gate-level runs
+       of signoff from random memory contents
+   * - R4
+     - At TAPS = 3 the first update needed samples -1 and -2 of the window.
+     - minor
+     - Updates at n = TAPS - 1 + 2k up to 511: 256 at TAPS = 1 and 2, 255 at
+       TAPS = 3.
+     - model test of every basis index at TAPS = 1, 2 and 3
+   * - R5
+     - With q taken as the plain reciprocal, the scalar case lambda = 0.99,
+       P = 1, u = 1 gave P' = 0.5076, not the RLS value 0.5025.
+     - minor
+     - r = 1/(lambda + Re(u^H pi)), q = r/lambda, h = q pi, e' = r e*,
+       P = P/lambda - h pi^H.
+     - model test against a floating-point RLS on the same capture
+   * - R6
+     - The SRAM input hold is 1.03 to 1.08 ns at the slow corner on A_DIN and
+       A_BM, which needed more delay cells than planned.
+     - minor
+     - Hold budget of 1.1 ns. The bit masks are tied high, since every write
+       is a full word, which leaves about 360 driven pins.
+     - hold cell count after the clock tree in runs/, and sign-off hold at
+       both corners
+   * - R7
+     - Tap 0's products were 2.0 to 2.3 mm from a sum at the east end, more
+       than one stage's wire budget.
+     - minor
+     - The sum stands between the tables and the output stage at the east
+       edge, and each stage has a wire budget from its distance.
+     - placed timing at the slow corner of the S7 to S8, S8 to S9 and S2 to
+       delay-register paths in runs/
+   * - R8
+     - The three-multiply complex product needs a 25-bit operand and a second
+       accumulator, which one 24-bit multiply-accumulate lacks.
+     - minor
+     - Dropped. Four real products for each complex one, 345 cycles an update
+       at K = 6.
+     - the fit_cycles figure of ``+test=workload`` against 100,000
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan's update w += pi r e* fits the prediction w^H u, but the refill
+       wrote w itself into the tables. With one coefficient, target d = j and
+       large P, w converges to -j, so a needed +20 degree correction would
+       have been applied as -20 degrees.
+     - serious
+     - The error is e = d - w^H u, and the refill writes the conjugate
+       coefficients, g = conj(w1) + conj(w3) r + conj(w5) r^2.
+     - model test of a known complex gain in the closed loop (phase within
+       1 degree after the fit), ``+test=workload`` against the model
+   * - S2
+     - Non-zero drive between pulses leaves no free table cycle, so the refill
+       never ends and an APB table read holds apb_pready low without limit.
+     - serious
+     - The interface requires zero or invalid drive while the gate is low and
+       flags a violation in STATUS.GATE_LEAK. A memory read that finds no free
+       cycle in 1024 clk_core cycles ends with apb_pslverr.
+     - ``+test=conflicts`` (blocked refill and table read with a residual of
+       1 LSB between pulses)
+   * - S3
+     - An asynchronous reset of one side could change a handshake data word
+       while the other side samples it.
+     - serious
+     - The handshake data registers have no reset, and only the request and
+       acknowledge flags are reset. The minimum reset length lets an
+       interrupted handshake settle, and a new transfer starts only with the
+       acknowledge low.
+     - ``+test=apb_reset``, ``+test=reset_sweep`` (each reset at every cycle
+       of a register write and a read)
+   * - S4
+     - The plan did not say what fb_valid low does inside the capture window,
+       so a gap either shifted the feedback against the drive or stored an
+       invalid sample, and the fit used it.
+     - minor
+     - The windows are counted in cycles. fb_valid low anywhere in the
+       feedback window sets STATUS.CAP_FB_GAP, and the fit refuses the
+       capture.
+     - ``+test=commands``
