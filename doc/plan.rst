@@ -215,8 +215,9 @@ formed from four real products in the same accumulator.
 
 2. Target. ``d = drive[n] * 2^7`` (Q2.22), I and Q alike.
 
-3. Gain vector. The stored upper triangle gives P~_ij = P_ij for i <= j and
-   conj(P_ji) for i > j, with operand ``Po = P~ >> 8``::
+3. Gain vector. The operand of the stored word is ``Po_ij = P_ij >> 8`` for
+   i <= j, and below the diagonal it is the conjugate of the stored operand,
+   ``Po_ij = conj(P_ji >> 8)``, so the shift comes before the negation::
 
        pi_i = sat24(rnd(sum_j Po_ij u_j, 20))                   Q6.18
 
