@@ -85,7 +85,7 @@ address            name    type   content
 0x4000 + 0x800 m
  + 8i              TBL_E   R      table m, word i: E.I 31:16, E.Q 15:0
  + 8i + 4          TBL_S   R      table m, word i: S.I 31:16, S.Q 15:0
-0x6000 + 8a        PMAT_I  R      matrix word a, P.I
+0x6000 + 8a        PMAT_I  R      matrix word a (0 to 63), P.I
 0x6004 + 8a        PMAT_Q  R      matrix word a, P.Q
 =================  ======  =====  ============================================
 
@@ -153,9 +153,10 @@ After ARM, the first output sample with drv_out_gate high is sample c = 0. The
 drive buffer word a is output sample CAPSTRT + a, and the forward and reflected
 buffer words a are feedback sample CAPSTRT + FBDELAY + a, where feedback sample
 c is what the feedback pins held just before the clock edge that produced output
-sample c. Both windows are 512 cycles long. CAPTURING is set from c = 0 to the
-end of the later window, and then CAP_GOOD is set unless CAP_SHORT or CAP_FB_GAP
-is.
+sample c. Both windows are 512 cycles long. CAPSTRT and FBDELAY are taken when
+the ARM is accepted. ARMED stays set through sample c = 0, CAPTURING is set from
+sample c = 1 until the last buffer word is written, and in the next cycle
+CAP_GOOD is set unless CAP_SHORT or CAP_FB_GAP is.
 
 Fit results
 ~~~~~~~~~~~
@@ -224,7 +225,10 @@ domain alone leaves the other running:
 * While the APB side is in reset, apb_pready is low, and an access that is
   presented is stretched until the reset has ended. The core keeps its
   registers and any fit. A request that had crossed to the core before presetn
-  fell completes there whole, or not at all.
+  fell completes there whole, or not at all. The stretched access is then
+  carried out again after the reset, because the APB side cannot know whether
+  it had crossed, so software must not rely on a COMMAND write that met
+  presetn having acted exactly once.
 
 Both resets are synchronized: the internal reset is released at the second
 rising edge of its own clock with the reset pin high. The first drive sample
