@@ -1,0 +1,77 @@
+THREADS ?= 8
+BUILD_DIR ?= build/tenino_dpd
+
+SYNTH = gatesyn
+PNR = laypnr -exit -no_init -threads $(THREADS)
+SIM = poppy sim
+EQUIV = eqcheck
+
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# synthesis
+SYNTH_DIR = $(BUILD_DIR)/synth
+SYNTH_INPUTS = tools/tools.mk tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+
+.PHONY: synth trial-taps equiv FORCE
+synth: $(SYNTH_DIR)/tenino_dpd.v
+
+# the stamp changes only with the content of the inputs, so a fresh checkout does not resynthesize
+$(SYNTH_DIR)/inputs.sha: FORCE
+	mkdir -p $(@D)
+	{ $(SYNTH) --version; cat $(SYNTH_INPUTS) $(SLOW_LIBS) | sha256sum; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/tenino_dpd.v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) 1 constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h -E 'FLOW-04[012]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/counts.txt
+
+# trial synthesis at every size the architects accept
+TRIAL_DIR = $(BUILD_DIR)/trial
+TAPS_VALUES = 1 2 3
+
+# one build at a time, as each takes its own threads
+.NOTPARALLEL: trial-taps
+
+trial-taps: $(foreach taps,$(TAPS_VALUES),$(TRIAL_DIR)/taps$(taps)/counts.txt)
+	for taps in $(TAPS_VALUES); do \
+		printf 'taps %s ' $$taps; \
+		tr '\n' ' ' < $(TRIAL_DIR)/taps$$taps/counts.txt; \
+		grep -h -E '^(area|worst slack)' $(TRIAL_DIR)/taps$$taps/results.txt | tr '\n' ' '; \
+		grep -h -o 'the clock of .*to spare' $(TRIAL_DIR)/taps$$taps/synth.log; \
+	done | tee $(TRIAL_DIR)/counts.txt
+
+# the package is copied with its size changed, so rtl/ stays as it is
+$(TRIAL_DIR)/taps%/counts.txt: $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+	rm -f $@
+	mkdir -p $(@D)
+	sed 's/localparam int TAPS = [0-9]*;/localparam int TAPS = $*;/' rtl/tenino_dpd_pkg.sv > $(@D)/tenino_dpd_pkg.sv
+	grep -q 'localparam int TAPS = $*;' $(@D)/tenino_dpd_pkg.sv
+	$(SYNTH) tools/synth.tcl $(@D) $(THREADS) 0 constraints/func.sdc \
+		$(@D)/tenino_dpd_pkg.sv $(filter-out rtl/tenino_dpd_pkg.sv,$(RTL_FILES)) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+
+# equivalence of the placed netlist with the rtl
+# the checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs one level down
+EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_NETLIST ?= $(BUILD_DIR)/2_place.def
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top tenino_dpd $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	NETLIST=$(EQUIV_NETLIST) OUT=$(EQUIV_DIR)/in/net.v $(PNR) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+		|| { tail -30 equiv.log; exit 1; }
+	tail -5 $(EQUIV_DIR)/equiv.log
