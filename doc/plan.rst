@@ -401,3 +401,171 @@ No chain mixes clocks or ends on a synchronizer's first stage. The scan ports
 stand in the RTL with scan_out tied low, and the chains are stitched in the
 layout after a first global placement, by location. In mode shift both clocks run
 at 25 MHz, scan_en is high and test_mode is high.
+
+Floorplan
+---------
+
+The block is a 4:1 rectangle with its long edges north and south. The macros
+stand in two rows along those edges, and the drive path runs west to east in the
+band between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - orientation
+     - west to east
+   * - north
+     - R0, pins facing south
+     - u_cap_fwd, feedback channel, u_cap_rfl, u_pmat, u_cap_drv
+   * - south
+     - MX, pins facing north
+     - input stages, tap 0 table, clock channel, tap 1 table, output stages
+       and APB block
+
+The floorplan script finds every macro by its instance name, places it on the
+site and row grid inside the core and locks it. u_cap_fwd and u_cap_drv sit
+flush with the west and east ends of the core, and the north row's spare width
+is split equally between the gaps on either side of u_pmat. The two tables stand
+either side of the clock channel, which is centred on the block.
+
+Core size
+~~~~~~~~~
+
+The core is sized from the synthesized netlist so that cells and macros fill 53%
+of it once scan, hold repair, the clock tree and timing repair have been added:
+
+* planned cell area = (netlist cell area + flops x scan growth + macro inputs x
+  2 x delay cell area) x 1.18
+* core area = (planned cell area + macro area) / 0.53
+* core height = sqrt(core area / 4), rounded up to whole rows of 3.78 um
+* core width = core area / core height, rounded up to whole sites of 0.48 um
+
+The scan growth is the area of sg13g2_sdfrbpq_1 over sg13g2_dfrbpq_1 (14.5 um2 a
+flop). Each macro input that is not tied off gets two sg13g2_dlygate4sd3_1 for
+hold. The factor 1.18 covers the clock tree and repair. The first estimate of
+the architecture, 520,000 um2 of cells with scan, hold cells, tree and repair,
+gives 2,742 x 685 um.
+
+The floorplan run on the netlist of the current RTL gave these figures (log
+1_floorplan.log). The RTL is not complete yet, so the outline will grow:
+
+=================================  ============
+quantity                           value
+=================================  ============
+netlist cell area                  281,141 um2
+flops                              2,014
+macro inputs that switch           163
+planned cell area                  372,524 um2
+macro area                         476,010 um2
+core                               2,521.44 x 635.04 um
+die                                2,541.60 x 657.72 um
+=================================  ============
+
+The die adds 10.08 um (21 sites) to the west and east and 11.34 um (3 rows) to
+the south and north, for pin access.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+Rows are cut 20 um around every macro, which keeps the logic clear of the macro
+pins and leaves room for their wires. Two channels cross the macro rows:
+
+================  ======================================  =================
+channel           content                                 width
+================  ======================================  =================
+feedback          65 feedback pins at 0.96 um, two halos   102.4 um
+clock             clk_core, rst_core_n and 18 test pins    59.2 um
+================  ======================================  =================
+
+Each channel carries a soft placement blockage down to its mouth, so that the
+placer leaves it to wires and buffers. The feedback port registers sit at the
+mouth of the feedback channel.
+
+Pins
+~~~~
+
+================================  =======  =====================================
+ports                             layer    place
+================================  =======  =====================================
+drv_in_*                          Metal3   west edge, one a row across the
+                                           drive band, valid and gate first
+drv_out_*                         Metal3   east edge, on the same rows
+fb_*                              Metal2   north edge, in the feedback channel,
+                                           fwd to the west and rfl to the east
+clk_core, rst_core_n, scan_*,     Metal2   south edge, in the clock channel,
+test_mode                                  clk_core at the middle of the edge
+apb_*, presetn, pclk              Metal2   south edge, centred under the
+                                           east region, pclk at the east end
+================================  =======  =====================================
+
+North and south pins stand 0.96 um apart (two Metal2 tracks).
+
+Bit slices
+~~~~~~~~~~
+
+The drive path's pipeline registers are placed by script before global
+placement and fixed (status FIRM). The script finds them by name and orders each
+group by bit.
+
+========================  ==================================================
+registers                 site
+========================  ==================================================
+s0_*                      west edge, each on the row of its input pin
+s1_*, s2_*                columns east of S0, one register a row
+dly_* (tap 1)             four rows above the address pins of tap 1's table
+s4_entry_*, s4_slope_*    first rows above each table, each register at the
+                          x of the table output that feeds it
+s3_*, s4_i, s4_q, s5_*,   rows above each table, Q half to the west and I half
+s6_*, s7_*                to the east as in the table word
+s8_*                      columns over the clock channel, between the tables
+drv_out_*                 east edge, each on the row of its output pin
+========================  ==================================================
+
+The gap in front of each column or row is the area of the logic that feeds it
+at half density, spread over the band's height or the table's width. The sites
+are written to slices.csv in the build folder, which the bit-slice check reads
+after routing.
+
+Stage budgets
+-------------
+
+Each drive path stage must close with room for the wire that its length in the
+floorplan implies, at 0.5 ns a millimetre with buffers at the slow corner. The
+lengths below are measured between the scripted sites of the floorplan run above.
+
+==========  ===========================================  ========  ========
+stage       path                                         length    wire
+==========  ===========================================  ========  ========
+S1          s0 (west edge) to s1                         0.19 mm   0.10 ns
+S2          s1 to s2                                     0.09 mm   0.05 ns
+S3          s2 to tap 0 address pins                     0.61 mm   0.31 ns
+S3          s2 to tap 1 delay registers                  1.45 mm   0.73 ns
+S4          table outputs to s4_entry, s4_slope          0.02 mm   0.01 ns
+S8          tap 0 or tap 1 s7 to s8                      0.80 mm   0.40 ns
+S9          s8 to drv_out at the east edge               1.26 mm   0.63 ns
+==========  ===========================================  ========  ========
+
+S4 has the table's 5.15 ns access before any wire, so its registers sit on the
+first row past the 20 um halo, straight above the pins that feed them. The placed run met setup at the slow corner with ideal
+clocks, 5% OCV and 0.26 ns of uncertainty: the worst data path was a capture
+buffer read (6.72 ns access) at +0.55 ns.
+
+Power grid
+----------
+
+=========  ==================  ========  ===============  ===================
+layer      use                 width     pitch            nets
+=========  ==================  ========  ===============  ===================
+Metal1     rails on every row  0.44 um   3.78 um (rows)   VDD, VSS
+Metal5     straps over macros  2.0 um    15.12 um         VDD, VSS
+TopMetal1  straps, block pins  2.2 um    75.6 um          VDD, VSS
+=========  ==================  ========  ===============  ===================
+
+The rails join the TopMetal1 straps through via stacks at every crossing. The
+SRAM supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4, so the Metal5
+straps of each macro cross them, and join them below and the TopMetal1 straps
+above. VDDARRAY! is tied to VDD. TopMetal1 straps are the block's supply pins,
+and TopMetal2 is left to the chip. The floorplan stage fails unless every supply
+pin of every instance is connected and both nets pass the grid's connectivity
+check. The static IR drop is judged at sign-off and has not been run yet.

@@ -1,0 +1,209 @@
+set build_dir $::env(BUILD_DIR)
+set design_input $build_dir/synth/tenino_dpd.v
+source flow/tenino_dpd/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# planned cell area from the netlist
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master isSequential]} {
+      incr flops
+    }
+  }
+}
+
+set sram_inputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      incr sram_inputs
+    }
+  }
+}
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# scan flop over plain flop, two delay cells a macro input for hold, 18% for tree and repair
+set scan_area [expr {$flops * ([master_area sg13g2_sdfrbpq_1] - [master_area sg13g2_dfrbpq_1])}]
+set hold_area [expr {$sram_inputs * 2 * [master_area sg13g2_dlygate4sd3_1]}]
+set planned_area [expr {($cell_area + $scan_area + $hold_area) * 1.18}]
+set utilization 0.53
+set core_target [expr {($planned_area + $macro_area) / $utilization}]
+
+set site_width 0.48
+set row_height 3.78
+set core_height [expr {ceil(sqrt($core_target / 4.0) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
+puts [format "outline: cells %.0f um2 (%d flops, %d macro inputs), planned %.0f um2, macros %.0f um2" \
+  $cell_area $flops $sram_inputs $planned_area $macro_area]
+puts [format "outline: core %.2f x %.2f um at %.0f%% utilization" $core_width $core_height [expr {$utilization * 100}]]
+
+# die and rows, with margins on the site and row grids
+set core_left [expr {21 * $site_width}]
+set core_bottom [expr {3 * $row_height}]
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_right [expr {$core_right + $core_left}]
+set die_top [expr {$core_top + $core_bottom}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_right $die_top] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+
+make_tracks
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# macro rows
+set halo 20.0
+set north_row {*u_cap_fwd* *u_cap_rfl* *u_pmat* *u_cap_drv*}
+set south_row {*g_tap*0*u_table* *g_tap*1*u_table*}
+
+proc macro_size {pattern} {
+  set master [[find_instance $pattern] getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc place_on_grid {pattern x y orientation} {
+  set inst [find_instance $pattern]
+  set x [expr {$::core_left + [snap [expr {$x - $::core_left}] $::site_width]}]
+  set y [expr {$::core_bottom + [snap [expr {$y - $::core_bottom}] $::row_height]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+  puts [format "macro %-40s %-3s %9.2f %8.2f" [$inst getName] $orientation $x $y]
+}
+
+# north row with pins facing south, the feedback channel wide enough for its pins and two halos
+set pin_step 0.96
+set feedback_ports [concat fb_valid [find_ports fb_fwd_i*] [find_ports fb_fwd_q*] [find_ports fb_rfl_i*] [find_ports fb_rfl_q*]]
+set feedback_channel [expr {2 * $halo + [llength $feedback_ports] * $pin_step}]
+set north_width 0.0
+foreach pattern $north_row {
+  set north_width [expr {$north_width + [lindex [macro_size $pattern] 0]}]
+}
+set north_gap [expr {($core_width - $north_width - $feedback_channel) / 2.0}]
+if {$north_gap < 2 * $halo} {
+  fail "the north row does not fit: gaps of $north_gap um"
+}
+set x $core_left
+foreach pattern $north_row gap [list $feedback_channel $north_gap $north_gap 0] {
+  lassign [macro_size $pattern] width height
+  if {$pattern eq "*u_cap_drv*"} {
+    set x [expr {$core_right - $width}]
+  }
+  place_on_grid $pattern $x [expr {$core_top - $height}] R0
+  set x [expr {$x + $width + $gap}]
+}
+set fwd_box [[find_instance *u_cap_fwd*] getBBox]
+set rfl_box [[find_instance *u_cap_rfl*] getBBox]
+set feedback_left [microns [$fwd_box xMax]]
+set feedback_right [microns [$rfl_box xMin]]
+set north_bottom [microns [$rfl_box yMin]]
+
+# south row mirrored, pins facing north, with the clock channel at the middle
+set test_ports [concat [find_ports scan_in*] scan_en test_mode [find_ports scan_out*]]
+set clock_channel [expr {2 * $halo + ([llength $test_ports] + 2) * $pin_step}]
+set middle [expr {($core_left + $core_right) / 2.0}]
+lassign [macro_size [lindex $south_row 0]] table_width table_height
+place_on_grid [lindex $south_row 0] [expr {$middle - $clock_channel / 2.0 - $table_width}] $core_bottom MX
+place_on_grid [lindex $south_row 1] [expr {$middle + $clock_channel / 2.0}] $core_bottom MX
+set table0_box [[find_instance [lindex $south_row 0]] getBBox]
+set table1_box [[find_instance [lindex $south_row 1]] getBBox]
+set south_top [microns [$table0_box yMax]]
+if {$north_bottom - $south_top < 4 * $halo} {
+  fail "the macro rows leave no band between them"
+}
+check_macros
+
+# halos and channels
+cut_rows -halo_width_x $halo -halo_width_y $halo
+create_blockage -soft -region [list $feedback_left [expr {$north_bottom - $halo}] $feedback_right $core_top]
+create_blockage -soft -region [list [microns [$table0_box xMax]] $core_bottom [microns [$table1_box xMin]] [expr {$south_top + $halo}]]
+
+# scan flops go in before the grid
+if {[info commands scan_swap] ne ""} {
+  scan_swap
+} else {
+  puts "scan: flow/lib/scan.tcl is missing, so the flops stay unswapped"
+}
+
+# pins: drive in and out in bit order across the drive band
+set band_bottom [expr {$south_top + $halo}]
+set band_top [expr {($south_top + $north_bottom) / 2.0}]
+set drive_in_ports [concat drv_in_valid drv_in_gate [find_ports drv_in_i*] [find_ports drv_in_q*]]
+set drive_out_ports [concat drv_out_valid drv_out_gate [find_ports drv_out_i*] [find_ports drv_out_q*]]
+set first_row [expr {$core_bottom + [snap [expr {($band_top + $band_bottom) / 2.0 + [llength $drive_in_ports] * $row_height / 2.0 - $core_bottom}] $row_height] - $row_height / 2.0}]
+place_pin_run $drive_in_ports Metal3 west $first_row [expr {-$row_height}]
+place_pin_run $drive_out_ports Metal3 east $first_row [expr {-$row_height}]
+
+# feedback through its channel, fwd to the west and rfl to the east
+set feedback_start [expr {($feedback_left + $feedback_right) / 2.0 - ([llength $feedback_ports] - 1) * $pin_step / 2.0}]
+place_pin_run $feedback_ports Metal2 north $feedback_start $pin_step
+
+# core clock at the middle of the south edge, test pins beside it
+set half [expr {[llength $test_ports] / 2}]
+set west_test [lrange $test_ports 0 [expr {$half - 1}]]
+set east_test [lrange $test_ports $half end]
+set clock_start [expr {$middle - ($half + 1) * $pin_step}]
+set position [place_pin_run [concat $west_test rst_core_n clk_core] Metal2 south $clock_start $pin_step]
+place_pin_run $east_test Metal2 south $position $pin_step
+
+# apb block in the south-east, pclk and presetn at its east end
+set apb_ports [concat apb_psel apb_penable apb_pwrite apb_pready apb_pslverr [find_ports apb_paddr*] [find_ports apb_pwdata*] [find_ports apb_prdata*] presetn pclk]
+set east_region_middle [expr {([microns [$table1_box xMax]] + $core_right) / 2.0}]
+set apb_start [expr {$east_region_middle - [llength $apb_ports] * $pin_step / 2.0}]
+place_pin_run $apb_ports Metal2 south $apb_start $pin_step
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# the macros' supply pins run upright on Metal4, so Metal5 straps cross them
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.12 -offset 3.78
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+pdngen
+
+check_supplies
+check_constraints
+
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

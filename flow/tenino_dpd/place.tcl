@@ -1,0 +1,47 @@
+set build_dir $::env(BUILD_DIR)
+set design_input $build_dir/1_floorplan.odb
+source flow/tenino_dpd/setup.tcl
+
+# drive path registers first, so that their logic gathers around them
+source flow/tenino_dpd/slices.tcl
+
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# the first pass is not timing-driven, because its repairs would buffer the tied scan outputs that stitching replaces
+global_placement -density 0.6
+
+# chains are stitched by location after the first placement
+if {[info commands scan_stitch] ne ""} {
+  scan_stitch $build_dir/scan_chains.txt
+} else {
+  puts "scan: flow/lib/scan.tcl is missing, so the chains stay unstitched"
+}
+global_placement -timing_driven -density 0.6 -incremental
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+global_connect
+check_macros
+check_supplies
+check_constraints
+
+write_db $build_dir/2_place.odb
+write_def $build_dir/2_place.def
+
+# placed timing, where the slow corner binds setup
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -scenes slow -path_group clk_core -group_path_count 3 -fields {slew fanout} -format full_clock
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end
+report_design_area
+
+# congestion estimate, not saved
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/2_place_congestion.rpt
