@@ -1,0 +1,28 @@
+PLACED = $(BUILD_DIR)/2_place.def
+CHECK_LOGS = $(BUILD_DIR)/checks
+FLOW_SCRIPTS = $(wildcard flow/tenino_dpd/*.tcl)
+
+.PHONY: ci checks check-cases
+
+# the landing test, in the order of the flow
+ci:
+	python3 -m pytest -q model/
+	signoff run signoff/tenino_dpd.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	signoff run signoff/tenino_dpd.toml --early $(PLACED)
+	$(MAKE) checks
+	$(MAKE) check-cases
+
+# floorplan and scan targets that sign-off does not measure
+checks: $(PLACED)
+	mkdir -p $(CHECK_LOGS)
+	LAYOUT=$(PLACED) FLOW_SCRIPTS="$(FLOW_SCRIPTS)" $(PNR) checks/floorplan.tcl > $(CHECK_LOGS)/floorplan.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error)' $(CHECK_LOGS)/floorplan.log; exit $$status
+	LAYOUT=$(PLACED) $(PNR) checks/scan.tcl > $(CHECK_LOGS)/scan.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error)' $(CHECK_LOGS)/scan.log; exit $$status
+
+# each check fails on the bad layouts kept for it
+check-cases:
+	PNR="$(PNR)" LOGS=$(CHECK_LOGS)/cases checks/run_cases.sh
+	PNR="$(PNR)" LOGS=$(CHECK_LOGS)/routed_cases checks/run_route_cases.sh

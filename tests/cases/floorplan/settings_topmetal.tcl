@@ -1,0 +1,1 @@
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-Metal5
