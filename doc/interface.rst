@@ -219,7 +219,8 @@ domain alone leaves the other running:
 
 * While the core is in reset, drive and feedback samples are ignored, and an APB
   access that needs the core completes at once with apb_pslverr high. An access
-  that was waiting for the core when rst_core_n fell completes the same way. A
+  that was waiting for the core when rst_core_n fell completes the same way,
+  unless the core had already answered it. A
   register write that had already crossed may have taken effect before the
   reset cleared it.
 * While the APB side is in reset, apb_pready is low, and an access that is

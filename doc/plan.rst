@@ -391,7 +391,9 @@ of doc/interface.rst let an interrupted handshake settle before either side can
 start another.
 
 The fit engine, the capture unit and the APB registers are clock-gated through
-wrappers of sg13g2_slgcp_1 whose test enable is scan_en.
+wrappers of sg13g2_slgcp_1 whose test enable is scan_en. Each gate is held open
+while its domain's synchronized reset is asserted, so that every gated register
+sees its reset at a clock edge even where the reset was already low at power-up.
 
 Test
 ----
