@@ -19,10 +19,19 @@ if {[info commands scan_stitch] ne ""} {
 } else {
   puts "scan: flow/lib/scan.tcl is missing, so the chains stay unstitched"
 }
+set core_reset {u_rst_core.stage2$_DFF_PN0_}
+set apb_reset {u_rst_apb.stage2$_DFF_PN0_}
+hold_reset_tree $core_reset
+hold_reset_tree $apb_reset
 global_placement -timing_driven -density 0.6 -incremental
+release_reset_tree $core_reset
+release_reset_tree $apb_reset
 
 estimate_parasitics -placement
 repair_design
+hold_reset_tree $core_reset
+hold_reset_tree $apb_reset
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
 detailed_placement
 check_placement
 
