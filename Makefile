@@ -19,7 +19,11 @@ PLACE_INPUTS := $(BUILD_DIR)/1_floorplan.odb $(COMMON) $(FLOW_DIR)/place.tcl $(F
 CTS_INPUTS := $(BUILD_DIR)/2_place.odb $(COMMON) $(FLOW_DIR)/cts.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/3_cts.odb $(COMMON) $(FLOW_DIR)/route.tcl
 FINAL_INPUTS := $(BUILD_DIR)/4_route.odb $(COMMON) $(FLOW_DIR)/final.tcl
-GDS_INPUTS := $(BUILD_DIR)/5_final.def
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+GDS_INPUTS := $(BUILD_DIR)/5_final.def flow/scripts/def2gds.py
 
 .PHONY: floorplan place cts route final gds ci-flow signoff FORCE
 .DELETE_ON_ERROR:
@@ -72,10 +76,15 @@ $(BUILD_DIR)/5_final.odb: $(BUILD_DIR)/5_final.sha
 	$(call run_stage,final,5_final)
 
 $(BUILD_DIR)/5_final.gds: $(BUILD_DIR)/5_final_gds.sha
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/5_final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_*x*_c2_bm_bist.gds)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/5_final_gds.log; test $${PIPESTATUS[0]} -eq 0
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/def2gds.py \
+	  -rd design=$(BUILD_DIR)/5_final.def \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
+	  -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd out=$@ 2>&1 | tee $(BUILD_DIR)/logs/5_final_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# each stage writes its DEF beside its database
+$(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
+	@test -f $@
 
 # ci runs the layout through global placement, whose checks stop it on any fault
 ci-flow: place

@@ -28,6 +28,9 @@ release_reset_tree $core_reset
 release_reset_tree $apb_reset
 
 estimate_parasitics -placement
+
+# every port that switches gets a buffer at its pin
+buffer_ports -inputs -outputs
 repair_design
 hold_reset_tree $core_reset
 hold_reset_tree $apb_reset
