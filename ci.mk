@@ -8,7 +8,10 @@ FLOW_SCRIPTS = $(wildcard flow/tenino_dpd/*.tcl)
 ci:
 	python3 -m pytest -q model/
 	signoff run signoff/tenino_dpd.toml --only lock,design,bench
+	$(MAKE) reset-x
+	$(MAKE) reset-x-cases
 	$(MAKE) ci-flow
+	$(MAKE) reset-x-netlist
 	$(MAKE) equiv
 	signoff run signoff/tenino_dpd.toml --early $(PLACED)
 	$(MAKE) checks
