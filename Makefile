@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include tools/sim.mk
 -include ci.mk
 
 DESIGN := tenino_dpd
@@ -25,7 +26,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 GDS_INPUTS := $(BUILD_DIR)/5_final.def flow/scripts/def2gds.py
 
-.PHONY: floorplan place cts route final gds ci-flow signoff FORCE
+.PHONY: floorplan place cts route final gds picture power-sources ci-flow signoff FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -82,6 +83,17 @@ $(BUILD_DIR)/5_final.gds: $(BUILD_DIR)/5_final_gds.sha
 	  -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd out=$@ 2>&1 | tee $(BUILD_DIR)/logs/5_final_gds.log; test $${PIPESTATUS[0]} -eq 0
 
+# supply feed points for the static drop, where the chip's straps cross the block's
+power-sources: signoff/$(DESIGN).sources.toml
+signoff/$(DESIGN).sources.toml: $(BUILD_DIR)/5_final.def flow/scripts/power_sources.py
+	python3 flow/scripts/power_sources.py $< $@
+
+# small picture of the final layout for the records
+picture: $(BUILD_DIR)/5_final.png
+$(BUILD_DIR)/5_final.png: $(BUILD_DIR)/5_final.def flow/lib/picture.tcl
+	echo "source flow/lib/picture.tcl; save_layout_picture $< $@ 1200" | \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit > $(BUILD_DIR)/logs/5_final_picture.log 2>&1
+
 # each stage writes its DEF beside its database
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
 	@test -f $@
@@ -89,5 +101,5 @@ $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
 # ci runs the layout through global placement, whose checks stop it on any fault
 ci-flow: place
 
-signoff: gds
+signoff: gds power-sources scan-shift scan-shift-cases
 	signoff run signoff/$(DESIGN).toml

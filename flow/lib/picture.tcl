@@ -1,4 +1,4 @@
-proc save_layout_picture {def picture} {
+proc save_layout_picture {def picture {width 2400}} {
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -6,5 +6,5 @@ proc save_layout_picture {def picture} {
     read_lef $lef
   }
   read_def $def
-  save_image -width 2400 -display_option {Layers/* false} $picture
+  save_image -width $width -display_option {Layers/* false} $picture
 }

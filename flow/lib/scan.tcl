@@ -117,6 +117,24 @@ proc scan_is_sync_first {inst} {
   regexp {(^|[./])stage1([\\\[$]|$)} [$inst getName]
 }
 
+# a flop whose reset pin is tied off holds an unknown value after reset, which scan_out would show in functional mode
+proc scan_has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc scan_may_end {inst} {
+  expr {![scan_is_sync_first $inst] && [scan_has_reset $inst]}
+}
+
 proc scan_serpentine {flops band_um going_north} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set band [expr {round($band_um * $dbu)}]
@@ -328,14 +346,14 @@ proc scan_stitch {chain_file {plan {clk_core 7 pclk 1}} {band_um 40}} {
   puts $out "chain position clock instance"
   set index 0
   foreach chain $chains clock $clocks {
-    # move a sync first stage off the end
+    # move sync first stages and unreset flops off the end
     set turns 0
-    while {$turns < [llength $chain] && [scan_is_sync_first [lindex $chain end]]} {
+    while {$turns < [llength $chain] && ![scan_may_end [lindex $chain end]]} {
       set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
       incr turns
     }
-    if {[scan_is_sync_first [lindex $chain end]]} {
-      error "scan: chain $index holds only synchronizer first stages"
+    if {![scan_may_end [lindex $chain end]]} {
+      error "scan: chain $index has no flop that may end it"
     }
 
     set port_net [scan_port_net $block "scan_in\[$index\]"]
