@@ -7,7 +7,7 @@ FLOW_SCRIPTS = $(wildcard flow/tenino_dpd/*.tcl)
 # the landing test, in the order of the flow
 ci:
 	python3 -m pytest -q model/
-	signoff run signoff/tenino_dpd.toml --only lock,design,bench
+	signoff run signoff/tenino_dpd.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) reset-x
 	$(MAKE) reset-x-cases
 	$(MAKE) ci-flow

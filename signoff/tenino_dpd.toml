@@ -75,3 +75,8 @@ reason = "the mux-scan flops replace the plain ones after the floorplan and the 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_penable"]
 reason = "registers are word-aligned and at most 24 bits wide, and every access crosses the bridge for at least two cycles, so the slave answers only in the access phase without reading penable"
+
+[[coverage.exclude]]
+module = "dpd_fit_engine"
+text = ["default: entry = {B_BUBBLE, 2'd0};"]
+reason = "the basis step counts from 0 to BASIS_LEN - 1 and each of those values has its own item, so the default of the TAPS = 2 schedule is never selected"
