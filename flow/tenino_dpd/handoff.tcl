@@ -1,0 +1,59 @@
+set build_dir $::env(BUILD_DIR)
+set handoff_dir $build_dir/handoff
+set corner $::env(HANDOFF_CORNER)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source flow/lib/checks.tcl
+read_db $build_dir/5_final.odb
+
+# abstract, in the slow session only
+# every layer that the block uses is closed over the whole die, so the chip routes across it on TopMetal2 alone
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/tenino_dpd.lef
+}
+
+# libraries of this corner alone
+# with both corners loaded, the fast model would take the slow clock-to-output and hide hold misses at the chip
+switch $corner {
+  slow {
+    read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    set sram_view slow_1p08V_125C
+  }
+  fast {
+    read_liberty $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    set sram_view fast_1p32V_m55C
+  }
+  default {
+    fail "no corner $corner"
+  }
+}
+foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  read_liberty $sram_dir/lib/${sram}_$sram_view.lib
+}
+
+# parasitics
+# the rules are nominal, so the written file's units carry the flow's spread of 11%, max RC at slow and min RC at fast
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set nominal_spef $handoff_dir/${corner}_nominal.spef
+write_spef $nominal_spef
+set handle [open $nominal_spef]
+set spef [read $handle]
+close $handle
+file delete $nominal_spef
+set rc_scale [dict get {slow 1.11 fast 0.89} $corner]
+if {![regsub -line {^\*R_UNIT 1 OHM$} $spef "*R_UNIT $rc_scale OHM" spef] || ![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $rc_scale PF" spef]} {
+  fail "extraction wrote other units than 1 OHM and 1 PF"
+}
+set spef_file $handoff_dir/tenino_dpd_$corner.spef
+set handle [open $spef_file w]
+puts -nonewline $handle $spef
+close $handle
+read_spef $spef_file
+
+# timing model
+# the constraints are read after the parasitics because the port budgets count from the extracted clock tree
+set ::clock_tree_built 1
+read_constraints $build_dir/func_model.sdc
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name tenino_dpd_$corner $handoff_dir/tenino_dpd_$corner.lib
