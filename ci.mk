@@ -29,3 +29,16 @@ checks: $(PLACED)
 check-cases:
 	PNR="$(PNR)" LOGS=$(CHECK_LOGS)/cases checks/run_cases.sh
 	PNR="$(PNR)" LOGS=$(CHECK_LOGS)/routed_cases checks/run_route_cases.sh
+
+# layout targets that sign-off does not measure, on the routed design
+ROUTED = $(BUILD_DIR)/5_final.def
+.PHONY: routed-checks
+
+routed-checks: $(ROUTED)
+	mkdir -p $(CHECK_LOGS)
+	LAYOUT=$(ROUTED) SLICES=$(BUILD_DIR)/slices.csv $(PNR) checks/bitslice.tcl > $(CHECK_LOGS)/bitslice.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error)' $(CHECK_LOGS)/bitslice.log; exit $$status
+	LAYOUT=$(ROUTED) $(PNR) checks/utilization.tcl > $(CHECK_LOGS)/utilization.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error)' $(CHECK_LOGS)/utilization.log; exit $$status
+	LAYOUT=$(ROUTED) SDC_FILE=constraints/func.sdc $(PNR) checks/port_clocks.tcl > $(CHECK_LOGS)/port_clocks.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error|  )' $(CHECK_LOGS)/port_clocks.log; exit $$status

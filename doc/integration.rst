@@ -17,13 +17,19 @@ view                  content
 ====================  =====================================================
 GDS                   the block with the kit's cells and SRAMs merged
 LEF                   abstract with pins, obstructions and supply pins
-netlist               the sign-off netlist, without fill and tap cells
+netlist               the sign-off netlist, without fill cells and antenna
+                      diodes
 SPEF                  one for each corner, slow with maximum RC and fast
                       with minimum RC
-Liberty               one timing view for each corner, each written in a
-                      session of its own
+Liberty               one timing view for each corner in mode func, each
+                      written in a session of its own, without derates
 SDC                   the constraints of modes func and shift
 ====================  =====================================================
+
+The Liberty views carry no on-chip variation, so the top level applies its own
+5% derates, as the block's sign-off does. They leave out the bounds on the
+crossings between clk_core and pclk, which are internal to the block. The SDC
+files source the sign-off command's port budget procedures from /opt/signoff.
 
 Outline and pins
 ----------------

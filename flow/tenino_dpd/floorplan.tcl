@@ -49,10 +49,11 @@ proc master_area {name} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# scan flop over plain flop, two delay cells a macro input for hold, 18% for tree and repair
+# scan flop over plain flop, two delay cells a macro input for hold, 12% for tree and repair
+# the first routed layout grew by 11.8% over the scan and hold estimate, so 12% puts the routed design at 53%
 set scan_area [expr {$flops * ([master_area sg13g2_sdfrbpq_1] - [master_area sg13g2_dfrbpq_1])}]
 set hold_area [expr {$sram_inputs * 2 * [master_area sg13g2_dlygate4sd3_1]}]
-set planned_area [expr {($cell_area + $scan_area + $hold_area) * 1.18}]
+set planned_area [expr {($cell_area + $scan_area + $hold_area) * 1.12}]
 set utilization 0.53
 set core_target [expr {($planned_area + $macro_area) / $utilization}]
 
