@@ -124,5 +124,5 @@ $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
 # ci runs the layout through global placement, whose checks stop it on any fault
 ci-flow: place
 
-signoff: gds power-sources scan-shift scan-shift-cases
+signoff: gds power-sources scan-shift scan-shift-cases routed-checks
 	signoff run signoff/$(DESIGN).toml
