@@ -34,7 +34,8 @@ buffer_ports -inputs -outputs
 repair_design
 hold_reset_tree $core_reset
 hold_reset_tree $apb_reset
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
+# no pin swaps or gate clones, which leave the equivalence of the placed netlist with the rtl undecided
+repair_timing -setup -sequence "unbuffer,sizeup,buffer"
 detailed_placement
 check_placement
 
