@@ -438,30 +438,31 @@ The core is sized from the synthesized netlist so that cells and macros fill 53%
 of it once scan, hold repair, the clock tree and timing repair have been added:
 
 * planned cell area = (netlist cell area + flops x scan growth + macro inputs x
-  2 x delay cell area) x 1.18
+  2 x delay cell area) x 1.12
 * core area = (planned cell area + macro area) / 0.53
 * core height = sqrt(core area / 4), rounded up to whole rows of 3.78 um
 * core width = core area / core height, rounded up to whole sites of 0.48 um
 
 The scan growth is the area of sg13g2_sdfrbpq_1 over sg13g2_dfrbpq_1 (14.5 um2 a
 flop). Each macro input that is not tied off gets two sg13g2_dlygate4sd3_1 for
-hold. The factor 1.18 covers the clock tree and repair. The first estimate of
-the architecture, 520,000 um2 of cells with scan, hold cells, tree and repair,
-gives 2,742 x 685 um.
+hold. The factor 1.12 covers the clock tree, hold and timing repair: the first
+routed layout (runs/005) grew by 11.8% over the netlist with scan and hold
+cells. The first estimate of the architecture, 520,000 um2 of cells with scan,
+hold cells, tree and repair, gave 2,742 x 685 um.
 
-The floorplan run on the netlist of the current RTL gave these figures (log
-1_floorplan.log). The RTL is not complete yet, so the outline will grow:
+The floorplan of the frozen RTL gives these figures (1_floorplan.log of
+runs/006):
 
 =================================  ============
 quantity                           value
 =================================  ============
-netlist cell area                  281,141 um2
-flops                              2,014
-macro inputs that switch           163
-planned cell area                  372,524 um2
+netlist cell area                  538,378 um2
+flops                              4,537
+macro inputs that switch           361
+planned cell area                  689,946 um2
 macro area                         476,010 um2
-core                               2,521.44 x 635.04 um
-die                                2,541.60 x 657.72 um
+core                               2,954.40 x 744.66 um
+die                                2,974.56 x 767.34 um
 =================================  ============
 
 The die adds 10.08 um (21 sites) to the west and east and 11.34 um (3 rows) to
@@ -534,24 +535,27 @@ Stage budgets
 
 Each drive path stage must close with room for the wire that its length in the
 floorplan implies, at 0.5 ns a millimetre with buffers at the slow corner. The
-lengths below are measured between the scripted sites of the floorplan run above.
+lengths below are the longest Manhattan distances between the scripted sites
+of the two register groups, from slices.csv of runs/006.
 
 ==========  ===========================================  ========  ========
 stage       path                                         length    wire
 ==========  ===========================================  ========  ========
-S1          s0 (west edge) to s1                         0.19 mm   0.10 ns
-S2          s1 to s2                                     0.09 mm   0.05 ns
-S3          s2 to tap 0 address pins                     0.61 mm   0.31 ns
-S3          s2 to tap 1 delay registers                  1.45 mm   0.73 ns
+S1          s0 (west edge) to s1                         0.30 mm   0.15 ns
+S2          s1 to s2                                     0.25 mm   0.13 ns
+S3          s2 to the tap 0 registers over its table     1.45 mm   0.73 ns
+S3          s2 to tap 1's delay registers                1.99 mm   1.00 ns
 S4          table outputs to s4_entry, s4_slope          0.02 mm   0.01 ns
-S8          tap 0 or tap 1 s7 to s8                      0.80 mm   0.40 ns
-S9          s8 to drv_out at the east edge               1.26 mm   0.63 ns
+S8          tap 0 or tap 1 s7 to s8                      1.08 mm   0.54 ns
+S9          s8 to drv_out at the east edge               1.65 mm   0.83 ns
 ==========  ===========================================  ========  ========
 
 S4 has the table's 5.15 ns access before any wire, so its registers sit on the
-first row past the 20 um halo, straight above the pins that feed them. The placed run met setup at the slow corner with ideal
-clocks, 5% OCV and 0.26 ns of uncertainty: the worst data path was a capture
-buffer read (6.72 ns access) at +0.55 ns.
+first row past the 20 um halo, straight above the pins that feed them. The
+longest hops carry little logic: the S3 registers and the delay registers take
+the S2 values as they are, and S9 only rounds and saturates. The products of S6
+are the deepest logic, and their registers sit next to each other over the
+table. In runs/006 the worst drive-path stage after routing was S5 to S6.
 
 Power grid
 ----------

@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner with
+5% OCV and 0.26 ns setup uncertainty; placed figures use ideal clocks and
+placement estimates, routed figures come from the sign-off command on extracted
+parasitics. Area is the standard-cell area, macros aside. The records beside
+this table give the paths, the diagnosis and the fix.
+
+=====  =======  ==========  ========  ========  =========  =============  =====  ===========
+run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC    area (um2)
+=====  =======  ==========  ========  ========  =========  =============  =====  ===========
+001    04c2c24  synthesis   met (1)   0         n/a        n/a            n/a    538,921
+002a   f043820  placement   -2.635    -231.1    -0.618     0 (2)          n/a    647,701
+002b   e9b34b6  placement   +0.106    0         -0.601     0 (2)          n/a    647,724
+003    d5312fd  routed      +0.208    0         +0.071     106 tracks     0      688,400
+004    e9b34b6  placement   +0.27     0         -0.63      not judged     n/a    726,393
+005    d5312fd  sign-off    +0.208    0         +0.071     106 tracks     0      688,400
+006    8f68b6d  sign-off    see 006   see 006   see 006    32 tracks      see    see 006
+=====  =======  ==========  ========  ========  =========  =============  =====  ===========
+
+(1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
+(2) The global-route estimate of the placement stage.
+
+Records:
+
+* 001-trial-taps.rst: cell counts at TAPS = 1, 2 and 3, and the choice of 2
+* 002-placement-reset-tree.rst: the reset tree and placed timing
+* 003-first-layout.rst: the first layout to GDS
+* 004-drive-path-restructure.rst: a carry-save drive path, not taken
+* 005-first-signoff.rst: the first whole sign-off
+* 006-signoff-53.rst: the whole sign-off at 53% utilization
