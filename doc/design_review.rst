@@ -117,8 +117,9 @@ Second review
      - The interface requires zero or invalid drive while the gate is low and
        flags a violation in STATUS.GATE_LEAK. A memory read that finds no free
        cycle in 1024 clk_core cycles ends with apb_pslverr.
-     - ``+test=conflicts`` (blocked refill and table read with a residual of
-       1 LSB between pulses)
+     - ``+test=conflicts`` (a table read and a refill blocked by non-zero
+       drive with the gate low, the read ending with apb_pslverr after 1024
+       cycles)
    * - S3
      - An asynchronous reset of one side could change a handshake data word
        while the other side samples it.
