@@ -50,7 +50,9 @@ apb_*, pclk, presetn          Metal2   south, east part
 VDD, VSS                      TopMet1  straps over the whole block
 ============================  =======  =====================================
 
-Signals use Metal1 to Metal5. TopMetal2 is left entirely to the chip.
+Signals use Metal1 to Metal5. TopMetal2 is left entirely to the chip. The GDS
+holds filler cells in every row gap but no metal fill, so the chip's fill must
+bring the block's layers to their density rules.
 
 Power
 -----

@@ -555,7 +555,36 @@ first row past the 20 um halo, straight above the pins that feed them. The
 longest hops carry little logic: the S3 registers and the delay registers take
 the S2 values as they are, and S9 only rounds and saturates. The products of S6
 are the deepest logic, and their registers sit next to each other over the
-table. In runs/006 the worst drive-path stage after routing was S5 to S6.
+table. In runs/006 the worst setup path of the whole block was not in the
+drive path but a forward-buffer read into its output register, at +0.11 ns
+after the SRAM's 6.38 ns access.
+
+Clock tree
+----------
+
+clk_core enters at the middle of the south edge, in the channel between the two
+tables, so that the tree spreads along the drive band to both ends from its
+centre. pclk enters at the south-east, beside the APB block. The tree builder
+works from each pin with its skew bounded to 50 ps. Leaves take at most seven
+sinks, one under the kit's fanout limit of 8, so that each leaf has room for an
+SRAM clock pin.
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+joined afterwards to the nearest leaf of their clock. Left on the net, they got
+a tree of their own that clocked them about 1 ns ahead of the registers that
+launch into them and capture from them, which cost 1.7 ns of setup on the table
+reads. The registers at the drive-in, drive-out and feedback ports then stand
+within 0.09 ns of the clock's mean arrival, against the 0.17 ns (2% of the
+period) that sign-off allows.
+
+A trunk built by hand along the band was tried first. The tree builder did not
+balance the branches below it, and the registers' arrivals spread over
+0.73 to 0.89 ns, so the trunk was dropped.
+
+After the tree, the constraints are read again, so that the port budgets count
+from the built tree, and setup and hold are repaired. Hold into the SRAM inputs
+is repaired to a margin of 0.1 ns, and elsewhere to 0.03 ns. Shift mode gets a
+hold repair of its own, because the functional constraints hold scan_en low.
 
 Power grid
 ----------

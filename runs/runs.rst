@@ -16,7 +16,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 003    d5312fd  routed      +0.208    0         +0.071     106 tracks     0      688,400
 004    e9b34b6  placement   +0.27     0         -0.63      not judged     n/a    726,393
 005    d5312fd  sign-off    +0.208    0         +0.071     106 tracks     0      688,400
-006    8f68b6d  sign-off    see 006   see 006   see 006    32 tracks      see    see 006
+006    cb22030  sign-off    +0.111    0         +0.080     34 tracks      0      683,760
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.

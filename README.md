@@ -1,0 +1,105 @@
+# tenino-dpd
+
+tenino_dpd is the adaptive predistortion linearizer of a pulsed-linac LLRF
+controller. It sits between the field-loop controller and the DAC interface of
+the klystron drive and applies a two-tap memory polynomial through one gain
+table per tap, with nine cycles from the input register to the output register.
+During each RF pulse it captures 512 samples of drive, forward and reflected IQ.
+Between pulses a fit engine solves for new coefficients by recursive least
+squares in indirect-learning form and refills the tables. Control and readback
+run over APB on their own clock. The block is hardened flat in IHP SG13G2 at
+115 MHz, with six SRAM macros.
+
+![layout of tenino_dpd](runs/layout.png)
+
+## Targets and results
+
+Every figure comes from the whole sign-off of commit cb22030
+(`runs/006-signoff-53.rst`), which ended in SIGNOFF PASS, unless the row names
+another source.
+
+| target | required | measured | status |
+| --- | --- | --- | --- |
+| clk_core, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 115 MHz (8.695 ns) | setup slack +0.111 ns | met |
+| hold at the slow and fast corners, 50 ps uncertainty | >= 0 | +0.080 ns | met |
+| pclk, asynchronous to clk_core | 50 MHz | met in the same run | met |
+| scan shift on both clocks | 25 MHz | setup +1.95 ns, hold +0.080 ns | met |
+| latency, input port register to output port register | <= 9 cycles, equal for every tap | 9 (`FIGURE latency_cycles`) | met |
+| fit and refill at TAPS = 2 | <= 100,000 cycles | 90,433 (`FIGURE fit_cycles`) | met |
+| model bit-exact on the sustained workload | every output, coefficient, table and matrix word | workload run passes | met |
+| port budgets: drive in 3.9 ns, feedback 4.3 ns, drive out 3.5 ns, APB 10 ns | sign-off sdc and slack | pass | met |
+| outline | 4:1, long edges north and south | 2,974.56 x 767.34 um (3.88) | met |
+| utilization | 53% | 52.7% | met |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | met |
+| static IR drop | <= 3% on each rail | 0.068% (0.82 mV) | met |
+| bit-slice placement after routing | <= 2 um from the scripted site | 0.00 um (`make routed-checks`) | met |
+| DRC and LVS | no marker | 0 DRC markers, LVS clean | met |
+| scan chains, resets | 8 chains, no unknown control output after reset | `make scan-shift`, `make reset-x` pass | met |
+| cell count | about 29,000 | 36,804 logic cells | over the estimate |
+
+## What is closed and what is open
+
+The design is signed off: the whole sign-off of commit cb22030 gave SIGNOFF
+PASS in both modes at the slow, typical and fast corners, and the project's own
+checks (scan shift, reset, bit-slice, utilization, port-register clocks,
+floorplan and scan settings) pass on the same layout. A clean checkout rebuilds
+it with `make signoff`.
+
+Still open or listed:
+
+* The synthesized design holds 36,804 logic cells at TAPS = 2, 26% over the
+  specification's estimate of 29,000 (`runs/001-trial-taps.rst`). The locked
+  planned size of 58,000 cells is twice that estimate; `signoff/pending` notes
+  it under its own key.
+* Three mutants survive (27 of 30 caught, the bar is 85%); the reasons are in
+  `runs/006-signoff-53.rst`.
+* The equivalence of the final netlist with the RTL rests partly on random
+  simulation: 533 of 14,978 compare points in the interpolation registers were
+  not proved, and passed 20,000 random cycles.
+* The kit's density rules were not run, because the block carries no metal
+  fill (`doc/integration.rst`).
+
+tenino_dpd is one flat block, so flat timing across a hierarchy has nothing to
+judge.
+
+RTL freeze: the RTL in `rtl/` is frozen at commit ebc7c98. Later RTL changes
+need a reason from a report, a review or a failing test, named in the commit.
+
+## Layout
+
+| item | value (run 006) |
+| --- | --- |
+| die | 2,974.56 x 767.34 um |
+| core | 2,954.40 x 744.66 um |
+| standard-cell area | 683,760 um2 |
+| macro area | 476,010 um2 (three 512x32, two 256x64, one 64x64) |
+| placed cells | 47,240 |
+| wire length | 3.16 m |
+| power at the workload | 30.7 mW |
+
+## Building and testing
+
+The test command is `make ci`. It runs the model tests, the sign-off checks
+lock, design, bench, coverage and mutants, the four-state reset check, the flow
+through placement, the equivalence of the placed netlist with the RTL, the
+early sign-off of the placed design and the floorplan and scan checks with
+their failing cases.
+
+`make signoff` builds every stage from a clean checkout to GDS and runs the
+whole sign-off and the project's own layout checks. `make handoff` writes the
+views for the chip's top level (doc/integration.rst).
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow scripts
+platform in `$FLOW_HOME`, OpenROAD, KLayout, Python 3 with pytest, the
+installed sign-off command `signoff`, and the synthesis, place-and-route,
+simulation and equivalence tools that `tools/README.rst` lists with their
+versions.
+
+## Documents
+
+* `doc/plan.rst`: the specification, with formats, pipeline, fit, floorplan,
+  budgets and power grid
+* `doc/interface.rst`: ports, registers, commands, conflicts and resets
+* `doc/design_review.rst`: the review cases and the runs that cover them
+* `doc/integration.rst`: notes for the chip's top level
+* `runs/`: the table of runs and a record of each run that decided something
