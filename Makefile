@@ -26,7 +26,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 GDS_INPUTS := $(BUILD_DIR)/5_final.def flow/scripts/def2gds.py
 
-.PHONY: floorplan place cts route final gds picture power-sources ci-flow signoff FORCE
+.PHONY: floorplan place cts route final gds picture power-sources cases ci-flow signoff FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -116,6 +116,10 @@ picture: $(BUILD_DIR)/5_final.png
 $(BUILD_DIR)/5_final.png: $(BUILD_DIR)/5_final.def flow/lib/picture.tcl
 	echo "source flow/lib/picture.tcl; save_layout_picture $< $@ 1200" | \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit > $(BUILD_DIR)/logs/5_final_picture.log 2>&1
+
+# test inputs and expected results written by the reference model
+cases:
+	python3 model/gen_cases.py
 
 # each stage writes its DEF beside its database
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
