@@ -171,8 +171,8 @@ Bridge timing
 ~~~~~~~~~~~~~
 
 An access that needs the core holds apb_pready low while the request crosses to
-clk_core and the response crosses back, which is about 8 pclk cycles for a
-register. A memory read then waits for a cycle in which the memory is free
+clk_core and the response crosses back. A register access takes 6 or 7 pclk
+cycles with its setup cycle, depending on the phase of the two clocks. A memory read then waits for a cycle in which the memory is free
 (next section). A memory read that finds no free cycle within 1024 clk_core
 cycles completes with apb_pslverr high and prdata zero.
 
