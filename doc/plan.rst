@@ -447,7 +447,7 @@ The scan growth is the area of sg13g2_sdfrbpq_1 over sg13g2_dfrbpq_1 (14.5 um2 a
 flop). Each macro input that is not tied off gets two sg13g2_dlygate4sd3_1 for
 hold. The factor 1.12 covers the clock tree, hold and timing repair: the first
 routed layout (runs/005) grew by 11.8% over the netlist with scan and hold
-cells. The first estimate of the architecture, 520,000 um2 of cells with scan,
+cells. The first estimate of the plan, 520,000 um2 of cells with scan,
 hold cells, tree and repair, gave 2,742 x 685 um.
 
 The floorplan of the frozen RTL gives these figures (1_floorplan.log of
