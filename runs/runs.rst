@@ -17,6 +17,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 004    e9b34b6  placement   +0.27     0         -0.63      not judged     n/a    726,393
 005    d5312fd  sign-off    +0.208    0         +0.071     106 tracks     0      688,400
 006    cb22030  sign-off    +0.111    0         +0.080     34 tracks      0      683,760
+007    fbca1e4  sign-off    +0.111    0         +0.080     34 tracks      0      683,760
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -30,3 +31,4 @@ Records:
 * 004-drive-path-restructure.rst: a carry-save drive path, not taken
 * 005-first-signoff.rst: the first whole sign-off
 * 006-signoff-53.rst: the whole sign-off at 53% utilization
+* 007-clean-checkout.rst: make signoff from a clean checkout

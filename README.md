@@ -42,8 +42,9 @@ another source.
 The design is signed off: the whole sign-off of commit cb22030 gave SIGNOFF
 PASS in both modes at the slow, typical and fast corners, and the project's own
 checks (scan shift, reset, bit-slice, utilization, port-register clocks,
-floorplan and scan settings) pass on the same layout. A clean checkout rebuilds
-it with `make signoff`.
+floorplan and scan settings) pass on the same layout. `make signoff` in a clean
+checkout of commit fbca1e4 rebuilt the same layout figure for figure and gave
+SIGNOFF PASS again, with the record check (`runs/007-clean-checkout.rst`).
 
 Still open or listed:
 
