@@ -4,14 +4,18 @@ set ::clock_tree_built 1
 source flow/tenino_dpd/setup.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
-# routed timing on extracted wires
-# the extraction is nominal and sign-off reads the slow corner with 12% more capacitance, which cost the worst path 0.27 ns, so the repair keeps 0.35 ns in hand
-# cells on paths with more slack than that are given back for area, which keeps the routed design at the planned utilization
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
+# routed timing on extracted wires, at sign-off's spread of capacitance
+# the chip times the block with the kit's views and 12% more capacitance than the nominal extraction, which cost the fit engine's long wires 0.4 ns, so setup is repaired on rules scaled up by 12% and hold on rules scaled down by 12%
+exec python3 flow/scripts/scale_rules.py $platform_dir/rcx_patterns.rules $build_dir/rules_max.rules 1.12
+exec python3 flow/scripts/scale_rules.py $platform_dir/rcx_patterns.rules $build_dir/rules_min.rules 0.88
+set extraction_max [list -ext_model_file $build_dir/rules_max.rules]
+set extraction_min [list -ext_model_file $build_dir/rules_min.rules]
+extract_parasitics -for_timing {*}$extraction_max
 report_worst_slack -max -digits 3
+repair_routed_timing -setup_margin 0.12 -recover -skip_hold -extract_args $extraction_max
+extract_parasitics -for_timing {*}$extraction_min
 report_worst_slack -min -digits 3
-repair_routed_timing -setup_margin 0.35 -hold_margin 0.03 -recover -extract_args $extraction
+repair_routed_timing -setup_margin 0.12 -hold_margin 0.03 -extract_args $extraction_min
 check_antennas
 
 # the routes after the repair
@@ -23,9 +27,11 @@ if {$violations} {
   fail "the routed repair left $violations violations (eco_drc.rpt)"
 }
 
-extract_parasitics -for_timing {*}$extraction
+extract_parasitics -for_timing {*}$extraction_max
 report_worst_slack -max -digits 3
+extract_parasitics -for_timing {*}$extraction_min
 report_worst_slack -min -digits 3
+extract_parasitics -for_timing {*}$extraction_max
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 
 write_db $build_dir/4_eco.odb
