@@ -15,13 +15,15 @@ global_placement -density 0.6
 
 # chains are stitched by location after the first placement
 scan_stitch $build_dir/scan_chains.txt
-set core_reset [find_register u_rst_core.stage2]
-set apb_reset [find_register u_rst_apb.stage2]
-hold_reset_tree $core_reset
-hold_reset_tree $apb_reset
+
+# the reset nets stay whole through the timing-driven pass, whose repairs would chain buffers along them
+hold_reset_nets u_rst_core.stage2
+hold_reset_nets u_rst_apb.stage2
 global_placement -timing_driven -density 0.6 -incremental
-release_reset_tree $core_reset
-release_reset_tree $apb_reset
+
+# reset trees, held from here to the end of the flow
+build_reset_tree u_rst_core.stage2 reset_core
+build_reset_tree u_rst_apb.stage2 reset_apb
 
 estimate_parasitics -placement
 
@@ -34,8 +36,9 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
   }
 }
 repair_design
-hold_reset_tree $core_reset
-hold_reset_tree $apb_reset
+# the synchronizer outputs are held again once repair has buffered their scan branches
+hold_reset_nets u_rst_core.stage2
+hold_reset_nets u_rst_apb.stage2
 # no pin swaps or gate clones, which leave the equivalence of the placed netlist with the rtl undecided
 repair_timing -setup -sequence "unbuffer,sizeup,buffer"
 detailed_placement
