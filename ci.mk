@@ -42,3 +42,7 @@ routed-checks: $(ROUTED)
 		status=$$?; grep -E '^(PASS|FAIL|Error)' $(CHECK_LOGS)/utilization.log; exit $$status
 	LAYOUT=$(ROUTED) SDC_FILE=constraints/func.sdc $(PNR) checks/port_clocks.tcl > $(CHECK_LOGS)/port_clocks.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|Error|  )' $(CHECK_LOGS)/port_clocks.log; exit $$status
+	for mode in func shift; do \
+		LAYOUT=$(ROUTED) SDC_FILE=constraints/$$mode.sdc $(PNR) checks/reset_tree.tcl > $(CHECK_LOGS)/reset_tree_$$mode.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error|synchronizer|u_rst)' $(CHECK_LOGS)/reset_tree_$$mode.log; test $$status -eq 0 || exit $$status; \
+	done
