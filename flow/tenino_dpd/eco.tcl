@@ -12,6 +12,16 @@ extract_parasitics -for_timing {*}$extraction
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_routed_timing -setup_margin 0.35 -hold_margin 0.03 -recover -extract_args $extraction
+
+# spare groups for metal-only fixes, as rows and columns a region, in the gaps that the repaired layout leaves
+# they go in after the repair, which gives area back only above a slack threshold, so they change none of its choices
+global_route -start_incremental
+remove_fillers
+place_spares {drive {2 7} fit {2 5} mac {2 3} west {2 2} east {2 2}}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+global_route -end_incremental
+detailed_route
 check_antennas
 
 # the routes after the repair

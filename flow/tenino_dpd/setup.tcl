@@ -6,7 +6,7 @@ set srams {
   RM_IHPSG13_1P_64x64_c2_bm_bist
 }
 
-foreach script {checks pins power query rc reset_tree scan slices} {
+foreach script {checks pins power query rc reset_tree scan slices spares} {
   source flow/lib/$script.tcl
 }
 
