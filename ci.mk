@@ -42,3 +42,5 @@ routed-checks: $(ROUTED)
 		status=$$?; grep -E '^(PASS|FAIL|Error)' $(CHECK_LOGS)/utilization.log; exit $$status
 	LAYOUT=$(ROUTED) SDC_FILE=constraints/func.sdc $(PNR) checks/port_clocks.tcl > $(CHECK_LOGS)/port_clocks.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|Error|  )' $(CHECK_LOGS)/port_clocks.log; exit $$status
+	LAYOUT=$(ROUTED) $(PNR) checks/spares.tcl > $(CHECK_LOGS)/spares.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error|  )' $(CHECK_LOGS)/spares.log; exit $$status
