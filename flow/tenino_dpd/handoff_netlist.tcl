@@ -145,6 +145,7 @@ if {![regexp -line {^\s*inout VDD;$} $verilog] || ![regexp -line {^\s*inout VSS;
 set found {}
 set faults 0
 set top_pins {}
+set open_nets {}
 foreach statement [cdl_statements $handoff_dir/tenino_dpd.cdl] {
   set words [regexp -all -inline {\S+} $statement]
   if {[string toupper [lindex $words 0]] eq ".SUBCKT"} {
@@ -166,6 +167,11 @@ foreach statement [cdl_statements $handoff_dir/tenino_dpd.cdl] {
   }
   foreach pin $pins net $nets {
     set iterm [$inst findITerm $pin]
+    # the writer gives each open pin, such as a spare cell's output, a net of its own that the layout lacks
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && [string match _unconnected_* $net] && [$block findNet $net] eq "NULL" && ![dict exists $open_nets $net]} {
+      dict set open_nets $net 1
+      continue
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
       if {$faults < 10} {
         puts "tenino_dpd.cdl: [lindex $words 0] pin $pin on $net, not as in the layout"
