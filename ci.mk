@@ -46,3 +46,5 @@ routed-checks: $(ROUTED)
 		LAYOUT=$(ROUTED) SDC_FILE=constraints/$$mode.sdc $(PNR) checks/reset_tree.tcl > $(CHECK_LOGS)/reset_tree_$$mode.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|Error|synchronizer|u_rst)' $(CHECK_LOGS)/reset_tree_$$mode.log; test $$status -eq 0 || exit $$status; \
 	done
+	LAYOUT=$(ROUTED) $(PNR) checks/spares.tcl > $(CHECK_LOGS)/spares.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error|  )' $(CHECK_LOGS)/spares.log; exit $$status
