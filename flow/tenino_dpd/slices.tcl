@@ -73,5 +73,15 @@ place_columns $s8 [expr {($table0_right + $table1_left) / 2.0 - $flop_width}] $b
 set s9 [stage_registers {u_drive.drv_out_*}]
 place_at_ports $s9 [expr {$core_right - $flop_width}]
 
+# capture read registers under their buffer's data pins
+# the sram's read path is the longest into a register, and the fit engine reads these words, so fixing them at the north row also draws the fit's logic towards the buffers it reads
+foreach buffer {drv fwd rfl} {
+  set registers [stage_registers [list u_capture.cap_${buffer}_rdata* u_capture.${buffer}_rdata*]]
+  lassign [box_um *u_cap_${buffer}*] - buffer_bottom - -
+  foreach inst $registers {
+    fix_near $inst [expr {[macro_pin_x $inst] - 6.0}] [expr {$buffer_bottom - $row_height}] [expr {-$row_height}]
+  }
+}
+
 write_slice_sites $build_dir/slices.csv
-puts "slices: [llength $slice_sites] drive path registers fixed"
+puts "slices: [llength $slice_sites] drive path and capture read registers fixed"
