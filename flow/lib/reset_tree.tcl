@@ -91,7 +91,7 @@ proc reset_tree_buffer {name group {at {}}} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm X] connect $net
   foreach node $group {
     [lindex $node 2] connect $net
