@@ -71,3 +71,9 @@ pin-table: doc/pins.rst
 
 doc/pins.rst: $(HANDOFF_DIR)/SHA256SUMS flow/scripts/pin_table.py
 	python3 flow/scripts/pin_table.py $(HANDOFF_DIR)/tenino_dpd.lef $@
+
+# the worst read-back paths on the kit's standard-cell views and on sign-off's copy, arc by arc
+.PHONY: liberty-arcs
+liberty-arcs: $(HANDOFF_DIR)/SHA256SUMS flow/scripts/liberty_arcs.tcl
+	PATHS=3 $(PNR) flow/scripts/liberty_arcs.tcl > $(BUILD_DIR)/liberty_arcs.rpt 2>&1 || { tail -20 $(BUILD_DIR)/liberty_arcs.rpt; exit 1; }
+	grep -E '^(Startpoint|Endpoint|Corner)|slack' $(BUILD_DIR)/liberty_arcs.rpt
