@@ -42,8 +42,11 @@ tenino_dpd_shift.sdc         constraints of mode shift
 ===========================  ====================================================
 
 The two netlists differ only in the supply pins and in the cells that hold
-devices without logic. The layout of run 008 has no antenna diode and no decap
-cell, so both hold the same 47,106 instances. The LVS netlist leaves out only
+devices without logic. The layout of run 010 has no antenna diode and no decap
+cell, so both hold the same 47,045 instances, the 456 spare cells among them
+(section Spare cells). In the CDL each open output of a spare cell stands on a
+net of its own (_unconnected_1 and on), which the chip's LVS reads as an open
+pin. The LVS netlist leaves out only
 the filler cells sg13g2_fill_1 to sg13g2_fill_8, which hold no devices in the
 kit's CDL. The kit's SRAM CDL files each define some shared subcircuits again,
 which the chip's LVS set-up must allow for.
@@ -68,9 +71,11 @@ are not in the views.
 
 The block is signed off with the platform's copy of the kit's standard-cell
 Liberty (release 0.1.3). It was laid out, and its views were written, with the
-kit's own release 0.1.4, which is slower on the drive path. ``make handoff``
+kit's own release 0.1.4, which is 2 to 3% slower. ``make handoff``
 reads the constraints back against release 0.1.4 on the timing netlist, which
-leaves 0.02 ns of setup slack where sign-off's library leaves 0.24 ns (run 008).
+leaves 0.18 ns of setup slack where sign-off's library leaves 0.45 ns (run
+010). The layout's last repair times setup on the kit's release with the
+slow corner's capacitance, as the read-back does.
 The chip should time the block with the library that it uses for its own cells.
 
 The two SDC files are self-contained and read no other file. The port delays
@@ -178,9 +183,9 @@ item                                           figure
 budget, pads to cells, each rail               3% of the supply
 block's share, crossings to cells              1% of the supply (12 mV)
 chip's share, pads to crossings                the rest of the 3%
-block's drop at the 50 um feed, worst rail     0.067% (0.81 mV) on VDD (run 008)
-block's drop at the minimum feed (150 um)      0.078% (0.93 mV) on VSS (run 008)
-block's power at the workload, typical corner  30.7 mW (run 008)
+block's drop at the 50 um feed, worst rail     0.063% (0.76 mV) on VDD (run 010)
+block's drop at the minimum feed (150 um)      0.073% (0.88 mV) on VSS (run 010)
+block's power at the workload, typical corner  29.7 mW (run 010)
 =============================================  =================================================================
 
 At the minimum feed VSS is fed at only two heights and VDD at three, and the
@@ -195,7 +200,7 @@ other. Each has its own tree inside the block, built from its pin. In mode
 shift both run at 40 ns (25 MHz). The insertion delay is the mean latency from
 the clock pin to the clock pins of the block's registers, with the SRAM macros
 and clock gates left out, and the range in brackets covers every register and
-SRAM clock pin. The figures come from the hand-off latency reports of run 008,
+SRAM clock pin. The figures come from the hand-off latency reports of run 010,
 with the 5% derates and without a driving cell on the clock pin.
 
 .. list-table::
@@ -207,16 +212,16 @@ with the 5% derates and without a driving cell on the clock pin.
      - insertion delay, fast corner
    * - clk_core
      - south edge, middle
-     - 1.31 ns (1.15 to 1.46)
-     - 0.57 ns (0.49 to 0.64)
+     - 1.28 ns (1.09 to 1.41)
+     - 0.54 ns (0.45 to 0.62)
    * - pclk
      - south edge, east end of the APB pins
-     - 0.56 ns (0.50 to 0.61)
-     - 0.24 ns (0.21 to 0.27)
+     - 0.59 ns (0.51 to 0.64)
+     - 0.26 ns (0.22 to 0.29)
 
 The port budgets count from the mean arrival of the clock at the port
 registers. Every register on a port path is clocked within
-0.081 ns (run 008)
+0.073 ns (run 010)
 of that mean, and the sign-off allows 2% of the period.
 
 The Liberty views include the insertion delay in their arcs. The chip therefore
@@ -310,6 +315,20 @@ know whether it had crossed, so a COMMAND write that met presetn may act twice.
 In mode shift test_mode passes both reset pins straight to the registers, past
 their synchronizers (section Scan).
 
+Each synchronizer reaches its registers through a buffer tree with at most
+eight loads on a net. The release edge arrives at the registers within these
+times of the synchronizer's output, or of the pin in mode shift (run 010,
+extracted wires):
+
+=============  ===================  ===================  ===================
+reset          cells in series      func, slow / fast    shift, slow / fast
+=============  ===================  ===================  ===================
+rst_core_n     6 (mux, 5 buffers)   1.35-1.85 /          2.32-2.93 /
+                                    0.66-0.92 ns         1.08-1.38 ns
+presetn        2 (mux, 1 buffer)    0.59-0.66 /          0.71-0.79 /
+                                    0.25-0.28 ns         0.30-0.34 ns
+=============  ===================  ===================  ===================
+
 The interface specification, section Resets, gives the full behaviour.
 
 Scan
@@ -321,8 +340,8 @@ from scan_in[k] to scan_out[k], both in the clock channel on the south edge.
 =======  ========  ================================================
 chain    clock     flops
 =======  ========  ================================================
-0 to 6   clk_core  636 (run 008)
-7        pclk      82 (run 008)
+0 to 6   clk_core  636 (run 010)
+7        pclk      82 (run 010)
 =======  ========  ================================================
 
 The layout splits the flops of each clock into its chains by position, west to
@@ -430,6 +449,37 @@ The limitations are:
   words is always written as zero.
 * Reads during a fit return words that the fit is changing, in a free order,
   so the identity written at the start of a fit cannot be read reliably.
+
+Spare cells
+-----------
+
+The block holds 38 groups of spare cells for metal-only changes, each of two
+sg13g2_nand2_1, two sg13g2_nor2_1, two sg13g2_inv_1, one sg13g2_mux2_1, one
+sg13g2_buf_2 and one sg13g2_dfrbpq_1, with every input tied low by three
+sg13g2_tielo and every output open. They are named
+spare_<region>_<group>_<cell>.
+
+=================  =====  =====  =====  =====  =====  =====
+cell               drive  fit    mac    west   east   total
+=================  =====  =====  =====  =====  =====  =====
+sg13g2_nand2_1     28     20     12     8      8      76
+sg13g2_nor2_1      28     20     12     8      8      76
+sg13g2_inv_1       28     20     12     8      8      76
+sg13g2_mux2_1      14     10     6      4      4      38
+sg13g2_buf_2       14     10     6      4      4      38
+sg13g2_dfrbpq_1    14     10     6      4      4      38
+sg13g2_tielo       42     30     18     12     12     114
+=================  =====  =====  =====  =====  =====  =====
+
+The drive region lies over the drive path between the tables, fit under the
+matrix SRAM, mac between the reflected capture buffer and the matrix SRAM, and
+west and east at the block's ends. A metal-only change of the block takes the
+nearest group, moves the inputs that it needs from their tie to the functional
+nets and routes the touched nets again on the released database. A spare flop
+is clocked from the nearest leaf of its clock tree and reset from its unit's
+synchronized reset. Such a change alters the block's metal and via layers
+only, and the chip receives a new GDS, LEF (unchanged pins), netlists, SPEF and
+timing views.
 
 Fill and density
 ----------------

@@ -409,8 +409,9 @@ Size
 ----
 
 The planned size is the measured one: 36,804 logic cells from synthesis
-(38,320 with buffers and ties) and six macros, and 47,100 placed cells once scan,
-the clock tree, hold and timing repair, ties and antenna diodes are in (run 008).
+(38,320 with buffers and ties) and six macros, and 47,039 placed cells once scan,
+the clock tree, hold and timing repair, ties, the reset trees and the spare
+cells are in (run 010).
 The first estimate was about 29,000 cells. Trial synthesis at TAPS = 1, 2 and 3
 (run 001) put TAPS = 1 at 24,651 logic cells and TAPS = 2 at 36,616, before
 scan. Only TAPS = 2 gives the six macros and a memory tap, which the klystron's
@@ -446,6 +447,22 @@ site and row grid inside the core and locks it. u_cap_fwd and u_cap_drv sit
 flush with the west and east ends of the core, and the north row's spare width
 is split equally between the gaps on either side of u_pmat. The two tables stand
 either side of the clock channel, which is centred on the block.
+
+The fit engine's logic gathers in the middle of the block under u_pmat, and the
+west third holds little besides the drive path's first stages and the capture
+logic. The fit engine reads and writes a 64-bit word of u_pmat at every step of
+the matrix update and writes the tables, while it reads one 32-bit word of
+u_cap_fwd at the west end and one of u_cap_drv at the east end for each sample.
+The placer shortens wire, so it draws the fit engine to u_pmat, between the two
+buffers. Its density target of 0.6 lies well above the 40% of the core outside
+the macros that the cells fill, so nothing spreads logic into the west. Run 010
+tried north rows ordered by data flow (the buffers that the fit engine reads
+next to u_pmat, at the west end or in the middle) and densities of 0.45 to 0.55.
+Each lengthened the wire by 1.1 to 13%, all but one took more area, and none
+lowered the congestion consistently, so the row stays as it is. The capture buffers'
+read registers are fixed under their data pins instead (section Bit slices).
+With them and the reset trees (section Reset distribution), the global route of
+the tree stage leaves 256 gcells without a free track, against 343 in run 008.
 
 Core size
 ~~~~~~~~~
@@ -542,12 +559,20 @@ s3_*, s4_i, s4_q, s5_*,   rows above each table, Q half to the west and I half
 s6_*, s7_*                to the east as in the table word
 s8_*                      columns over the clock channel, between the tables
 drv_out_*                 east edge, each on the row of its output pin
+cap_drv_rdata,            first row under each capture buffer, each register
+cap_fwd_rdata, rfl_rdata  at the x of the data pin that feeds it
 ========================  ==================================================
 
 The gap in front of each column or row is the area of the logic that feeds it
 at half density, spread over the band's height or the table's width. The sites
 are written to slices.csv in the build folder, which the bit-slice check reads
 after routing.
+
+The capture buffers' read registers take the SRAM's 6.38 ns access at the slow
+corner before any wire, so they stand straight under the data pins, like S4
+over the tables. Left to the placer, the forward buffer's read registers sat
+among the fit engine's logic several hundred microns away, and this read path
+bound setup at +0.21 ns in run 010's first layout.
 
 Stage budgets
 -------------
@@ -578,6 +603,22 @@ table. In run 006 the worst setup path of the whole block was not in the
 drive path but a forward-buffer read into its output register, at +0.11 ns
 after the SRAM's 6.38 ns access.
 
+Routed repair
+~~~~~~~~~~~~~
+
+The last repair of the flow works on extracted wires after the detailed route.
+The chip times the block with the kit's own standard-cell views (release 0.1.4)
+and 12% more wire capacitance than a nominal extraction, as the block's
+sign-off does at its slow corner. The repair therefore extracts with copies of
+the extraction rules whose capacitance is scaled by 1.12 for setup and by 0.88
+for hold, and aims at 0.12 ns of setup and 0.03 ns of hold. The scaled
+extraction equals the hand-off parasitics to within 1e-6 of the total
+capacitance. The kit's release 0.1.4 is 2 to 3% slower than the platform's
+copy (release 0.1.3) that sign-off reads, along the whole data path, with the
+small NAND and NOR gates up to 7%, and its clock tree arrivals spread a little
+wider. On the worst path of run 010 (tap 1's S6 to S7) the kit's views read
+0.21 ns more data delay than sign-off's.
+
 Clock tree
 ----------
 
@@ -593,8 +634,8 @@ joined afterwards to the nearest leaf of their clock. In trial layouts before
 run 003, which were not recorded, the SRAMs left on the net got a tree of their
 own that clocked them about 1 ns ahead of the registers that launch into them
 and capture from them, which cost 1.7 ns of setup on the table reads. The
-registers at the drive-in, drive-out and feedback ports stand within 0.081 ns
-of the clock's mean arrival (run 008), against the 0.17 ns (2% of the period)
+registers at the drive-in, drive-out and feedback ports stand within 0.073 ns
+of the clock's mean arrival (run 010), against the 0.17 ns (2% of the period)
 that sign-off allows.
 
 A trunk built by hand along the band was tried first, in the same unrecorded
@@ -605,6 +646,184 @@ After the tree, the constraints are read again, so that the port budgets count
 from the built tree, and setup and hold are repaired. Hold into the SRAM inputs
 is repaired to a margin of 0.1 ns, and elsewhere to 0.03 ns. Shift mode gets a
 hold repair of its own, because the functional constraints hold scan_en low.
+
+Reset distribution
+------------------
+
+Each reset synchronizer drives the asynchronous reset pins of its domain
+through its test bypass mux and a buffer tree that the placement stage builds
+by script (flow/lib/reset_tree.tcl), after timing-driven global placement and
+before design repair. The script finds the synchronizer's second stage by its
+RTL path and the mux on its output, takes every load below the mux that is not
+a buffer as a sink, and removes any buffer that an earlier step put on those
+nets. The tree's nets and buffers are then held (dont_touch) to the end of the
+flow, so that no repair adds to them or takes from them.
+
+=================  ========  ==========  ============  =====
+synchronizer       clock     reset pins  other inputs  sinks
+=================  ========  ==========  ============  =====
+u_rst_core.stage2  clk_core  4,417       2             4,419
+u_rst_apb.stage2   pclk      41          1             42
+=================  ========  ==========  ============  =====
+
+The other inputs are the gates that hold each clock gate open while its domain
+is in reset. Counted in eight regions of 375 um along the core, the core's sinks
+are 235, 132, 334, 1,158, 932, 898, 665 and 65 from west to east, and the APB
+sinks all lie in the seventh region. The fourth region alone holds more sinks
+than three levels of eight can serve, so a tree with one branch buffer for each
+fixed region would be deeper in the middle than at the ends. The tree is
+therefore grouped by count, with every sink at the same depth.
+
+The kit's slow Liberty limits every net to eight loads and every input to a
+slew of 2.507 ns. For N sinks the leaf level holds ceil(N/8) buffers, each
+level above holds an eighth of the one below, and a root buffer next to the
+mux drives the top level unless that level lies within 150 um of the mux. Each
+level is grouped by halving its nodes along the longer side of their bounding
+box, with each cut placed so that both halves hold whole groups of eight. A
+group's buffer stands on the member nearest its centre, and detailed placement
+legalizes it. The drive follows the group's half perimeter: sg13g2_buf_2 under
+150 um, sg13g2_buf_4 to 400 um, sg13g2_buf_8 to 800 um and sg13g2_buf_16 above.
+A leaf of eight reset pins within 150 um carries about 65 fF, a tenth of the
+limit of sg13g2_buf_2.
+
+The bound on the cells in series is ceil(log8 N) buffers and the mux. Each
+level of buffers is allowed 0.35 ns at the slow corner and 0.18 ns at the fast
+corner, and the mux 0.3 ns and 0.12 ns. In shift mode test_mode selects the
+reset pin, whose path to the mux is the port buffer and the repair buffers
+along the wire from the pin to the synchronizer, so the bound adds that leg.
+
+=================  ======  =====  =========  =========  ==========  ==========
+synchronizer       tree    cells  func slow  func fast  shift slow  shift fast
+                   levels  bound  bound      bound      bound       bound
+=================  ======  =====  =========  =========  ==========  ==========
+u_rst_core.stage2  5       6      2.05 ns    1.02 ns    3.55 ns     1.62 ns
+u_rst_apb.stage2   1       3      1.00 ns    0.48 ns    1.60 ns     0.68 ns
+=================  ======  =====  =========  =========  ==========  ==========
+
+The core's tree holds 1, 2, 9, 70 and 553 buffers from the root down, and the
+APB tree six leaves that the mux drives itself. Recovery at the slow corner
+leaves the mux and the tree about 7 ns: the clk_core period less the setup
+uncertainty (0.26 ns), the flops' recovery time (0.26 ns), the synchronizer's
+clock to output (0.35 to 0.7 ns) and up to 0.3 ns of clock latency between the
+synchronizer and a sink. The bound of 2.05 ns keeps at least 5 ns of it. In
+shift mode the reset pin is bounded to 10 ns, a quarter of the shift period.
+The tree sets no lower bound on insertion, and removal is judged by sign-off.
+
+The routed check checks/reset_tree.tcl holds the routed layout to these bounds
+in both modes, on extracted wires at both corners. It fails on a buffer below
+the mux that is not the tree's (the tree's buffers are named ``reset_core_*``
+and ``reset_apb_*``), on a net of more than eight loads, on sinks at uneven depth, on
+more cells in series than the bound and on insertion over the bound. The
+layouts reset_chain.def and reset_foreign.def of the routed cases show it
+failing.
+
+Spare cells
+-----------
+
+The block carries 38 groups of spare cells, so that a fault found after the
+base layers are frozen can be mended in metal alone. A group holds what most
+late fixes of control logic need: gates to qualify or invert a flag, a
+multiplexer to choose between two values, a buffer for a new load and a flop to
+delay a flag by a cycle.
+
+=================  =====  ==========  ===============  =====
+cell               count  area (um2)  inputs           tie
+=================  =====  ==========  ===============  =====
+sg13g2_nand2_1     2      7.26        A, B             tie0
+sg13g2_nor2_1      2      7.26        A, B             tie0
+sg13g2_inv_1       2      5.44        A                tie1
+sg13g2_mux2_1      1      18.14       A0, A1, S        tie1
+sg13g2_buf_2       1      9.07        A                tie1
+sg13g2_dfrbpq_1    1      48.99       D, CLK, RESET_B  tie2
+sg13g2_tielo       3      7.26
+=================  =====  ==========  ===============  =====
+
+Every input is tied low, 8 on tie0, 6 on tie1 and 3 on tie2, within the fanout
+limit of 8, and every output is open. The flop has a tie of its own, so that it
+can be taken into use without disturbing the gates' ties. With CLK and RESET_B
+low it holds zero and is never clocked. A group takes 137.89 um2.
+
+The number of groups for a unit follows from its size and from how much of it
+is control logic, where late faults are most likely. A fix that changes every
+bit of a word is beyond a set of this size and needs new base layers.
+
+=====================  ======  ==============================================  ======
+unit                   cells   late fix that the spares must serve             groups
+=====================  ======  ==============================================  ======
+drive path             21,825  valid and gate alignment, the skip flag, the    16
+                               table select, the refill write slot
+fit engine             10,164  the update schedule, the handshakes with        11
+                               capture and refill, the status flags
+multiply-accumulate    8,126   the negate select, the preload, the rounding    4
+                               point
+divider                528     the clamp of the denominator, the step count    1
+capture                2,063   the window compares, CAP_SHORT and              3
+                               CAP_FB_GAP, the arm and trigger interlock
+core registers         1,799   a register decode, a readback select, a         2
+                               command bit
+APB slave              371     apb_pready and apb_pslverr                      1
+=====================  ======  ==============================================  ======
+
+The groups stand on a grid of rows and columns in five regions, which the flow
+finds from the macros, the core and the bit-slice registers in the database.
+Every cell of a group takes the free site nearest its grid point.
+
+======  ============================================  ====  ======  ===========================
+region  extent                                        grid  groups  units served
+======  ============================================  ====  ======  ===========================
+drive   over the bit-slice rows, from table 0's west  2x7   14      drive path 12, capture 1,
+        edge to table 1's east edge                                 core registers 1
+fit     under u_pmat, from its west edge to           2x5   10      fit engine 9, divider 1
+        u_cap_drv's
+mac     between u_cap_rfl and u_pmat, from the        2x3   6       multiply-accumulate 4,
+        drive band to the core's top                                fit engine 2
+west    from the core's west edge to table 0          2x2   4       drive path 3, capture 1
+east    from table 1 to the core's east edge          2x2   4       drive path 1, capture 1,
+                                                                    core registers 1, APB 1
+======  ============================================  ====  ======  ===========================
+
+=================  =====  =====  =====  =====  =====  =====  ==========
+cell               drive  fit    mac    west   east   total  area (um2)
+=================  =====  =====  =====  =====  =====  =====  ==========
+sg13g2_nand2_1     28     20     12     8      8      76     551.6
+sg13g2_nor2_1      28     20     12     8      8      76     551.6
+sg13g2_inv_1       28     20     12     8      8      76     413.7
+sg13g2_mux2_1      14     10     6      4      4      38     689.5
+sg13g2_buf_2       14     10     6      4      4      38     344.7
+sg13g2_dfrbpq_1    14     10     6      4      4      38     1,861.6
+sg13g2_tielo       42     30     18     12     12     114    827.4
+all                168    120    72     48     48     456    5,240.0
+=================  =====  =====  =====  =====  =====  =====  ==========
+
+The set takes 0.24% of the core. Each cell is named
+spare_<region>_<group>_<cell>, with groups numbered from 00 in each region, row
+by row from the south-west, and the cell one of nand0, nand1, nor0, nor1, inv0,
+inv1, mux, buf, flop, tie0, tie1 and tie2. ``get_cells spare_*`` finds the whole
+set and ``get_cells spare_fit_03_*`` one group.
+
+The spares are added in the routed repair stage, after the repair: the fill is
+taken out, the spares are placed and locked, the ties are connected, the fill is
+put back and the tie nets are routed incrementally, so no placed cell moves.
+Every spare cell and tie net is held (dont_touch). The repair gives area back
+only while setup stands well above its margin, and spares added at placement,
+after the clock tree or before the detailed route moved the slack enough that it
+gave none back (53.2 to 53.4% of the core). The clock tree and the scan chains
+are built before the spares, so neither takes a spare flop. The routed check
+checks/spares.tcl counts the spares by region and cell against the table above,
+and fails on a missing cell, an input off its tie net, a connected output, a tie
+over the fanout limit or feeding a cell that is not a spare, and a cell that is
+not fixed. The layout spares_broken.def of the routed cases shows it failing.
+
+A metal-only change uses the spares on the released routed database and moves
+no cell. The nearest group is found by name and location, the inputs that the
+fix needs are taken off their tie and joined with the spare's output to the
+functional nets, and a spare flop gets CLK from the nearest clock-tree leaf of
+its clock (each leaf has room for one more pin), RESET_B from its unit's
+synchronized reset and D from its function. The touched nets' wires are
+destroyed inside an incremental global route, and the detailed route, antenna
+and DRC checks follow. Sign-off judges the patch against the release with the
+frozen check keeping the base layers, with the spare cells that the fix uses
+listed with their reason.
 
 Power grid
 ----------

@@ -1,16 +1,16 @@
 name,figure,value
 tenino_dpd,bench_fit_cycles,90433
 tenino_dpd,bench_latency_cycles,9
-tenino_dpd,cell_area_um2,680182
+tenino_dpd,cell_area_um2,687289
 tenino_dpd,core_area_um2,2.20278e+06
 tenino_dpd,die_area_um2,2.28614e+06
 tenino_dpd,excepted_endpoints,9242
 tenino_dpd,exceptions,20
-tenino_dpd,hold_slack_ns,0.076273
+tenino_dpd,hold_slack_ns,0.084772
 tenino_dpd,max_delays_ns,76.085
 tenino_dpd,period_ns,8.695
-tenino_dpd,power_mw,30.749
-tenino_dpd,setup_slack_ns,0.238516
+tenino_dpd,power_mw,29.7419
+tenino_dpd,setup_slack_ns,0.445332
 tenino_dpd,synth_cells,38320
 tenino_dpd,timed_endpoints,27920
-tenino_dpd,wire_length_um,3.22412e+06
+tenino_dpd,wire_length_um,3.1893e+06
