@@ -64,14 +64,21 @@ u_rst_apb cells in series              2                   2 (bound 3)
 u_rst_apb insertion, func slow / fast  0.60-0.70 /         0.59-0.66 /
                                        0.25-0.29 ns        0.25-0.28 ns
 recovery, func, slow                   +1.01 ns            +6.76 ns
+recovery, func, fast                   +5.53 ns            +7.73 ns
 recovery, shift, slow                  +1.39 ns            +7.65 ns
-removal, func, fast (u_rst_apb)        +0.39 ns            +0.33 ns
+recovery, shift, fast                  +6.64 ns            +9.03 ns
+removal, func, slow, worst (apb)       +1.08 ns            +0.95 ns
+removal, func, fast, worst (apb)       +0.39 ns            +0.33 ns
 shift mode setup (rst_core_n)          +1.39 ns            +6.40 ns
 reset buffer area                      9,230 um2           6,564 um2
 =====================================  ==================  ==================
 
-The run 008 column was measured on that layout, rebuilt at the start of this
-session, with the new routed check and sign-off's slack check.
+The run 008 column was measured on that layout, rebuilt from its commit, with
+the new routed check and sign-off's slack check. Removal in shift mode is not
+timed, because the shift constraints put no hold check on the reset pins, which
+the tester holds steady around the shift. Removal of u_rst_core's registers,
+below the worst figure above, fell from +0.70 ns to +0.37 ns at the fast corner
+on the first layout with the tree, as the tree is faster than the chain.
 
 Spare cells
 -----------
