@@ -21,6 +21,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 008    7d013df  sign-off    +0.239    0         +0.076     146 tracks     0      680,182
 009    b233d4a  release     +0.239    0         +0.076     146 tracks     0      680,182
 010    261a51e  sign-off    +0.445    0         +0.085     126 tracks     0      687,289
+011    534cbc0  release     +0.445    0         +0.085     126 tracks     0      687,289
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -43,3 +44,5 @@ Records:
 * 010-release-1.1-layout.rst: reset trees, spare cells, the routed repair on
   sign-off's capacitance spread, capture read registers and the congestion
   trials; pictures 010-layout.png and 010-congestion.png
+* 011-release-1.1.rst: release 1.1, make signoff --release and make handoff
+  from a clean checkout

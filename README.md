@@ -14,10 +14,11 @@ run over APB on their own clock. The block is hardened flat in IHP SG13G2 at
 
 ## Targets and results
 
-Every figure comes from the whole sign-off of record 010
-(`runs/010-release-1.1-layout.rst`, commit 261a51e, `make signoff
-SIGNOFF_ARGS=--record`), which ended in SIGNOFF PASS, unless the row names
-another source. The full-width picture with the drive path's slices by stage
+Every figure comes from the release run of commit 534cbc0
+(`runs/011-release-1.1.rst`): `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout, which ended in SIGNOFF PASS and rebuilt the layout of record 010
+(`runs/010-release-1.1-layout.rst`, commit 261a51e) byte for byte, unless the
+row names another source. The full-width picture with the drive path's slices by stage
 and the units in colour is `runs/010-layout.png`, and the global-route
 congestion map `runs/010-congestion.png`.
 
@@ -34,7 +35,7 @@ congestion map `runs/010-congestion.png`.
 | outline | 4:1, long edges north and south, die at most 2,290,000 um2 | 3,024.00 x 756.00 um (4.00:1), 2,286,144 um2 | met |
 | utilization | 53% | 52.8% | met |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | met |
-| static IR drop | <= 3% on each rail | 0.063% (0.76 mV) with the chip's straps every 50 um, 0.073% (0.88 mV) with straps every 150 um (`make ir-sparse`, record 010) | met |
+| static IR drop | <= 3% on each rail | 0.063% (0.76 mV) with the chip's straps every 50 um, 0.073% (0.88 mV) with straps every 150 um (`make ir-sparse`) | met |
 | bit-slice placement after routing | <= 2 um from the scripted site | 0.00 um (`make routed-checks`) | met |
 | reset distribution | the bound of the specification, section Reset distribution | 6 cells in series (bound 6), insertion 1.35 to 1.85 ns at the slow corner (bound 2.05 ns) (`make routed-checks`) | met |
 | spare cells | the table of the specification, section Spare cells | 456 cells in 38 groups, inputs tied, outputs open, fixed (`make routed-checks`) | met |
@@ -45,12 +46,13 @@ congestion map `runs/010-congestion.png`.
 
 ## What is closed and what is open
 
-The layout of release 1.1 is signed off: the whole sign-off of record 010, with
-the kit's extra DRC rules, gave SIGNOFF PASS in both modes at the slow, typical
+The design is signed off and released as 1.1: the release run of commit
+534cbc0 gave SIGNOFF PASS with `--release` in both modes at the slow, typical
 and fast corners, with `signoff/pending` empty and `tb/` equal to the locked
 testbench, and the project's own checks (scan shift, reset, bit-slice,
 utilization, port-register clocks, reset trees, spare cells, floorplan and scan
-settings, hand-off read-back) pass on the same layout.
+settings, hand-off read-back) pass on the same layout. The whole sign-off of
+record 010, which also ran the kit's extra DRC rules, gave SIGNOFF PASS as well.
 
 Still listed:
 
@@ -84,7 +86,8 @@ review or a failing test, named in the commit.
 
 ## Release 1.1
 
-Release 1.1 is this commit, one physical re-spin of the RTL of release 1.0.
+Release 1.1 is commit 534cbc0, one physical re-spin of the RTL of release 1.0;
+later commits change only documents and run records.
 In a clean checkout, `make signoff SIGNOFF_ARGS=--release` and then
 `make handoff` rebuild it and write the views for the chip's top level to
 `build/tenino_dpd/handoff/`:
