@@ -49,3 +49,9 @@ The kit's extra DRC rules were left out here, as sign-off does at a release of
 over 10,000 cells; they passed in the whole sign-off of record 010. CI
 (``.ci/run`` with an empty HOME, ``make ci`` in 3 minutes 33 seconds) passed in
 a fresh clone of commit 534cbc0.
+
+Release 1.0 was rebuilt in the same way after this run: in a fresh clone
+checked out at commit b233d4a with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with 30
+checks and its own runs/signoff.csv matched (record 17 of 17), in 11 minutes
+21 seconds, with the locked testbench in place.

@@ -120,7 +120,9 @@ What changed against 1.0 (`runs/010-release-1.1-layout.rst`):
 Release 1.0 stays buildable from its commit: in a clean checkout of commit
 b233d4a (for example `git worktree add ../tenino-dpd-1.0 b233d4a`),
 `make signoff SIGNOFF_ARGS=--release` and `make handoff` rebuild it, as
-`runs/009-release-1.0.rst` records. Its testbench equals the locked one.
+`runs/009-release-1.0.rst` records. Its testbench equals the locked one, and
+the rebuild of its release run after release 1.1 gave SIGNOFF PASS again
+(`runs/011-release-1.1.rst`).
 
 ## Layout
 
