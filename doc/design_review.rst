@@ -139,3 +139,69 @@ Second review
        feedback window sets STATUS.CAP_FB_GAP, and the fit refuses the
        capture.
      - ``+test=commands``
+
+Memory self-test review
+-----------------------
+
+The plan of the memory self-test for release 1.2 was reviewed with the
+requirements, the base plan, the released specification and the kit's SRAM
+views, before any design work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - No room for the comparison behind the 512 x 32 buffers. A_DOUT comes
+       6.38 to 6.69 ns after A_CLK at the slow corner, which leaves about
+       1.3 ns to a flop beside the macro.
+     - serious
+     - The buffers and the matrix are compared one cycle later from their
+       read registers. The tables are compared at their pins.
+     - sign-off setup of the layout change at the slow corner, with the worst
+       path through each comparison reported, and the read-back on the kit's
+       Liberty at +0.10 ns or better
+   * - M2
+     - The A_BIST_EN window was measured from the wrong reference. A minimum
+       delay from the clock source includes the launch register's clock
+       latency (1.28 ns) and is always met, while at the macro A_BIST_EN
+       arrives 0.2 to 0.6 ns after A_CLK, inside the 0.85 ns hold of A_ADDR
+       and the 1.05 ns hold of A_BIST_DIN.
+     - serious
+     - A_BIST_EN is launched on the falling edge and held by a data check
+       against each macro's A_CLK. The loaded flags clear two cycles before
+       it rises, and no operation is issued in the two cycles after it rises
+       or before it falls.
+     - the data checks in the sign-off of the layout change at both corners,
+       and the testbench run that starts the test while non-zero drive flows
+       (the drive path bit-exact through the switch)
+   * - M3
+     - Utilization over 53%, and area recovery against the frozen placement.
+       Already 66 new scan flops take 4,191 um2, more than the 4,170 um2 of
+       room.
+     - serious
+     - The recoverable area is measured on release 1.1's database at
+       +0.10 ns before the change is built. Recovery is a scripted step, and
+       every cell that it removes is listed among the frozen check's
+       exceptions.
+     - the project's utilization check on the layout change (at most 53%),
+       the frozen check and the read-back on the kit's Liberty
+   * - M4
+     - A_BIST_CLK takes the macro's clock leaf over the fanout limit. The
+       leaf carries eight pins, and A_BIST_CLK makes nine.
+     - serious
+     - One flop is first moved to a neighbouring leaf with room.
+     - the fanout check in the sign-off of the layout change, and the
+       project's port-register and skew figures
+   * - M5
+     - A new clk_core flop was stitched into the pclk chain.
+     - minor
+     - Each new flop joins the nearest chain of its own clock, and the
+       falling-edge register heads its chain.
+     - the scan-shift simulation through every chain of the layout change,
+       and the project's scan check that no chain mixes clocks

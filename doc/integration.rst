@@ -361,94 +361,84 @@ In mission mode the chip holds scan_en and test_mode low.
 Memory test
 -----------
 
-The SRAM wrappers tie the macros' BIST ports off, with A_DLY high and every
-write a full word, and scan does not reach the arrays. A production test
-reaches the six memories only through the block's functional ports. The drive
-and feedback pins fill the capture buffers, the refill fills the tables from
-the coefficients, the fit fills the matrix, and APB reads every memory back.
+The six SRAMs are tested by the block's memory self-test, which software starts
+and reads over APB. It writes and reads every word of every memory through the
+macros' BIST ports at clk_core speed, with March C- in a checkerboard and a
+solid background, and compares every read beside its memory. The
+specification, section Memory self-test, describes the test, and the interface
+specification, section Memory self-test, its registers.
 
-==============================  =========  =============================  ======================
-instance                        words      written by                     read over APB
-==============================  =========  =============================  ======================
-u_capture.u_cap_drv             512 x 32   capture of the drive output    CAPDRV, 0x1000 + 4a
-u_capture.u_cap_fwd             512 x 32   capture of fb_fwd_i, fb_fwd_q  CAPFWD, 0x1800 + 4a
-u_capture.u_cap_rfl             512 x 32   capture of fb_rfl_i, fb_rfl_q  CAPRFL, 0x2000 + 4a
-u_drive.g_tap[0].u_table        256 x 64   refill of tap 0                TBL_E, TBL_S, m = 0
-u_drive.g_tap[1].u_table        256 x 64   refill of tap 1                TBL_E, TBL_S, m = 1
-u_fit.u_pmat                    64 x 64    fit engine, words 0 to 20      PMAT, words 0 to 63
-==============================  =========  =============================  ======================
+Procedure
+~~~~~~~~~
 
-APB has no write path into any memory. A memory read waits for a cycle in which
-the memory is free and fails with apb_pslverr after 1024 clk_core cycles
-without one. The drive path reads a table in every cycle in which its delayed
-sample is non-zero, and the refill writes only in the other cycles, so the test
-holds the drive inputs at zero, or drv_in_valid low, while it refills or reads
-the tables.
+#. Read BRIDGE until CORE_READY is set.
+#. Read STATUS and check that ARMED, CAPTURING and FIT_BUSY are low, so that no
+   capture or fit is running.
+#. Write 0x0000_0001 (START) to MBIST_CONTROL.
+#. Poll MBIST_STATUS until BUSY is low.
+#. Read MBIST_STATUS and MBIST_FAILURE.
 
-Capture buffers
-~~~~~~~~~~~~~~~
+The test takes 10,248 clk_core cycles from the acceptance of START until DONE
+is set, 89.1 us at 115 MHz, plus the APB accesses, each of 6 or 7 pclk cycles.
+Drive and feedback samples may keep flowing, and the drive path passes them
+through unchanged while the test runs.
 
-Every word of the three buffers can be written with any data and read back.
+=======================================  ====================================
+MBIST_STATUS                             result
+=======================================  ====================================
+0x0000_0006 (DONE, PASS)                 all six memories passed
+DONE set, PASS low, FAIL bits set        the memories of the FAIL bits failed
+REFUSED set, DONE low                    START was refused because a test,
+                                         a capture, a fit or a refill was
+                                         running, and no test ran
+ABORTED set                              the test was stopped by ABORT
+=======================================  ====================================
 
-#. Pulse rst_core_n. With the loaded flags clear, the drive path passes every
-   valid drive sample to the drive-out register unchanged.
-#. Write CAPSTRT and FBDELAY, then COMMAND.ARM.
-#. Drive the test data on drv_in_i and drv_in_q with drv_in_valid high, and on
-   the feedback pins, and raise drv_in_gate to start the windows.
-#. When STATUS shows neither ARMED nor CAPTURING, read CAPDRV, CAPFWD and
-   CAPRFL.
+FAIL (bits 13 to 8) has one bit for each memory, bit 8 + i for memory i, in the
+order drive buffer, forward buffer, reflected buffer, table of tap 0, table of
+tap 1 and matrix. MBIST_FAILURE gives the first failing read with VALID (bit 16)
+set: the memory index in bits 15 to 13, the background in bit 12 (0 for the
+checkerboard), the March element in bits 11 to 9 and the word address in bits
+8 to 0. For example, MBIST_STATUS = 0x0000_0802 and MBIST_FAILURE =
+0x0001_6405 say that only the table of tap 0 failed, first at word 5 in the
+read r1 of element M2 in the checkerboard background. The record does not say
+which bit failed.
 
-The interface specification, section Capture timing, gives which sample lands
-in which word. A drive sample with drv_in_valid low is stored as zero. A low
-gate or fb_valid inside a window only sets CAP_SHORT or CAP_FB_GAP, and every
-word is still written.
+Coverage
+~~~~~~~~
 
-One capture writes all 512 words of each buffer in ascending address order, one
-a clk_core cycle, and APB reads one word at a time. A test can therefore write
-any background to a whole buffer and read it back, but it cannot run a march
-test that reads and writes each word in turn.
+=====================================  =====================================
+covered                                not covered
+=====================================  =====================================
+stuck-at faults of every cell          retention, since the test has no
+                                       pause
+rising and falling transition faults   the bit masks, which are held high
+address decoder faults                 the paths of the functional port: the
+                                       macros' own address, data and control
+                                       inputs with the logic before them, and
+                                       the registers that capture functional
+                                       reads
+coupling between cells of different    coupling between bits of one word
+words                                  beyond neighbouring bits
+coupling between neighbouring bits of  the BIST multiplexer inside the macro,
+a word, by the checkerboard            except as far as the test passes
+                                       through it
+=====================================  =====================================
 
-Gain tables
-~~~~~~~~~~~
+After the test
+~~~~~~~~~~~~~~
 
-The tables are written only by the refill. The test writes COEF_I and COEF_Q of
-j = 3m to 3m + 2 for tap m, sends COMMAND.REFILL, waits for STATUS.FIT_DONE and
-reads TBL_E and TBL_S of every word, which together give all 64 bits. The
-expected words follow from the coefficients by the specification, section
-Refill.
+A test that runs to DONE leaves every word of every memory at zero, and an
+ABORT or a pulse of rst_core_n during the test leaves them undefined. START
+clears the loaded flags, so the drive path runs on its reset gains from then
+on. A REFILL must therefore follow before the block drives the klystron with
+predistortion: write COMMAND.REFILL with the drive at zero or invalid and wait
+for STATUS.FIT_DONE. The coefficients are not touched by the test, so the
+refill writes the tables that they gave before. CAP_GOOD keeps its value while
+the buffers hold zeros, so a new capture must be made before the next FIT.
 
-The contents of a word cannot be chosen freely, which is a limitation of this
-path. The entries follow the tap's quadratic gain polynomial along the address,
-and each slope is the step to the next point. Some backgrounds are reachable.
-With only w_3m set, every entry holds one value, which may be any 16-bit value
-for I and Q, and every slope is zero. A linear term that lowers each point by
-one gives slopes of all ones. Every bit can so be written as 0 and as 1, but
-backgrounds such as a checkerboard or the address in the data cannot be
-written. A slope never exceeds 2,047 in magnitude, so bits 15 to 11 of each
-slope field always hold the same value. After a refill the loaded flags are set
-and the drive path uses the tables, so the capture buffers are best tested
-first, or after another pulse of rst_core_n.
-
-Matrix SRAM
-~~~~~~~~~~~
-
-The matrix SRAM is written only by the fit engine, and only in words 0 to
-NW - 1, which is 0 to 20 at TAPS = 2. A fit first writes P = I there and then
-updates those words, so their data are the fit's results and cannot be chosen.
-A test makes a good capture, sends COMMAND.FIT, waits for STATUS.FIT_DONE and
-reads PMAT. The fit and its refill take 90,433 clk_core cycles at TAPS = 2
-(run 008). The expected words follow bit for bit from the capture, the coefficients
-in use, LAMBDA and GNORM by the specification, section Fit.
-
-The limitations are:
-
-* Words 21 to 63 are never written by any path. They can be read over PMAT but
-  hold undefined data, so they cannot be tested. The block never uses them.
-* In words 0 to 20, a bit that holds one value in every final matrix of the
-  test's captures goes untested. The Q half (bits 31 to 0) of the six diagonal
-  words is always written as zero.
-* Reads during a fit return words that the fit is changing, in a free order,
-  so the identity written at the start of a fit cannot be read reliably.
+The test must not run while the klystron is driven by a pulse that needs the
+tables, because the drive loses its predistortion from the acceptance of START.
 
 Spare cells
 -----------

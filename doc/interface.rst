@@ -64,30 +64,34 @@ Register map
 Byte addresses on apb_paddr. Bits 1:0 are ignored. Registers marked pclk answer
 in the APB clock domain alone. All others need the core and cross the bridge.
 
-=================  ========  =====  ============================================
-address            name      type   content
-=================  ========  =====  ============================================
-0x0000             ID        R      pclk; 0x5444_0001 with TAPS in bits 15:8
-0x0004             BRIDGE    R      pclk; bit 0 CORE_READY
-0x0010             COMMAND   W      bit 0 ARM, bit 1 FIT, bit 2 CLEAR,
-                                    bit 3 REFILL; reads 0
-0x0014             STATUS    R      see below
-0x0018             LAMBDA    RW     bits 23:0, Q1.23, reset 0x7E_B852 (0.99)
-0x001C             GNORM     RW     bits 23:0, Q4.20, reset 0x10_0000 (1.0)
-0x0020             CAPSTRT   RW     bits 15:0, cycles, reset 0
-0x0024             FBDELAY   RW     bits 7:0, cycles, reset 0
-0x0100 + 8j        COEF_I    RW     w_j.I, Q4.20 in bits 23:0, j < K;
-                                    reads sign-extended
-0x0104 + 8j        COEF_Q    RW     w_j.Q, likewise
-0x1000 + 4a        CAPDRV    R      drive buffer word a (I 31:16, Q 15:0)
-0x1800 + 4a        CAPFWD    R      forward buffer word a
-0x2000 + 4a        CAPRFL    R      reflected buffer word a
+=================  =============  =====  ============================================
+address            name           type   content
+=================  =============  =====  ============================================
+0x0000             ID             R      pclk; 0x5444_0001 with TAPS in bits 15:8
+0x0004             BRIDGE         R      pclk; bit 0 CORE_READY
+0x0010             COMMAND        W      bit 0 ARM, bit 1 FIT, bit 2 CLEAR,
+                                         bit 3 REFILL; reads 0
+0x0014             STATUS         R      see below
+0x0018             LAMBDA         RW     bits 23:0, Q1.23, reset 0x7E_B852 (0.99)
+0x001C             GNORM          RW     bits 23:0, Q4.20, reset 0x10_0000 (1.0)
+0x0020             CAPSTRT        RW     bits 15:0, cycles, reset 0
+0x0024             FBDELAY        RW     bits 7:0, cycles, reset 0
+0x002C             MBIST_CONTROL  W      bit 0 START, bit 1 ABORT; reads 0
+0x0030             MBIST_STATUS   R      self-test state and result, reset 0
+0x0034             MBIST_FAILURE  R      first failure of the last self-test,
+                                         reset 0
+0x0100 + 8j        COEF_I         RW     w_j.I, Q4.20 in bits 23:0, j < K;
+                                         reads sign-extended
+0x0104 + 8j        COEF_Q         RW     w_j.Q, likewise
+0x1000 + 4a        CAPDRV         R      drive buffer word a (I 31:16, Q 15:0)
+0x1800 + 4a        CAPFWD         R      forward buffer word a
+0x2000 + 4a        CAPRFL         R      reflected buffer word a
 0x4000 + 0x800 m
- + 8i              TBL_E     R      table m, word i: E.I 31:16, E.Q 15:0
- + 8i + 4          TBL_S     R      table m, word i: S.I 31:16, S.Q 15:0
-0x6000 + 8a        PMAT_I    R      matrix word a (0 to 63), P.I
-0x6004 + 8a        PMAT_Q    R      matrix word a, P.Q
-=================  ========  =====  ============================================
+ + 8i              TBL_E          R      table m, word i: E.I 31:16, E.Q 15:0
+ + 8i + 4          TBL_S          R      table m, word i: S.I 31:16, S.Q 15:0
+0x6000 + 8a        PMAT_I         R      matrix word a (0 to 63), P.I
+0x6004 + 8a        PMAT_Q         R      matrix word a, P.Q
+=================  =============  =====  ============================================
 
 Unused bits read as zero and are ignored on writes. An access to an address not
 in the table, a write to a read-only address, a table m of TAPS or above, or a
@@ -141,6 +145,9 @@ several commands in one write          decided in the order CLEAR, ARM, FIT,
                                        REFILL, each seeing the state that the
                                        ones before left
 =====================================  =====================================
+
+While the memory self-test runs, ARM, FIT and REFILL are refused (section
+Memory self-test).
 
 A capture may be fitted more than once. Each fit starts from the coefficients in
 use, so a second fit continues the adaptation. Coefficients written over APB
@@ -207,14 +214,158 @@ waits as well. The outcomes on one word are:
 * A register write and a command in flight at once cannot happen, because the
   bridge carries one access at a time.
 
+Memory self-test
+----------------
+
+The memory self-test writes and reads all six SRAMs through their BIST ports,
+one operation a clk_core cycle, with the March C- test of the specification
+(section Memory self-test). A test takes 10,248 clk_core cycles from the
+acceptance of START until DONE is set, which is 89.1 us at 115 MHz, and ends
+with every word of every memory at zero.
+
+=====  ================  =====================
+index  memory            read over APB as
+=====  ================  =====================
+0      drive buffer      CAPDRV
+1      forward buffer    CAPFWD
+2      reflected buffer  CAPRFL
+3      table of tap 0    TBL_E, TBL_S, m = 0
+4      table of tap 1    TBL_E, TBL_S, m = 1
+5      matrix            PMAT_I, PMAT_Q
+=====  ================  =====================
+
+MBIST_CONTROL bits:
+
+=====  ======  ===============================================================
+bit    name    action
+=====  ======  ===============================================================
+0      START   starts a test, if nothing else runs (below)
+1      ABORT   stops the running test
+=====  ======  ===============================================================
+
+MBIST_STATUS bits:
+
+=====  ========  =============================================================
+bit    name      meaning
+=====  ========  =============================================================
+0      BUSY      the test runs, from the acceptance of START to the edge that
+                 sets DONE or ends an abort
+1      DONE      the last test ran to its end; cleared by an accepted START
+2      PASS      DONE and no FAIL bit set; cleared by an accepted START
+3      REFUSED   sticky: a START was refused; cleared by an accepted START
+4      ABORTED   the last test was stopped by ABORT; cleared by an accepted
+                 START
+13:8   FAIL      sticky: memory i failed, in bit 8 + i; cleared by an accepted
+                 START
+=====  ========  =============================================================
+
+MBIST_FAILURE holds the first failure of the last test:
+
+=====  ===================================================================
+bits   field
+=====  ===================================================================
+8:0    word address of the failing read
+11:9   element, 0 for M0 to 5 for M5
+12     background, 0 for the checkerboard and 1 for the solid background
+15:13  memory index
+16     VALID: a failure is recorded
+=====  ===================================================================
+
+The fields read as zero while VALID is low. A failure is recorded only while
+VALID is low, so later failures set their FAIL bit alone. If two memories fail
+at the same edge, the lower index is recorded.
+
+The three registers are reset by rst_core_n, and presetn alone leaves them as
+they are. COMMAND.CLEAR does not touch them.
+
+Self-test commands
+~~~~~~~~~~~~~~~~~~
+
+A write of MBIST_CONTROL is decided in the order ABORT, START.
+
+=====================================  =====================================
+state when written                     outcome
+=====================================  =====================================
+START, with BUSY, ARMED, CAPTURING     accepted: BUSY sets, and DONE, PASS,
+and FIT_BUSY low                       REFUSED, ABORTED, FAIL and
+                                       MBIST_FAILURE clear. The loaded flags
+                                       of the drive path clear.
+START, while BUSY                      refused, REFUSED sets
+START, while ARMED or CAPTURING        refused, REFUSED sets
+START, while FIT_BUSY (a fit or a      refused, REFUSED sets
+refill runs)
+ABORT, while BUSY                      the test stops (below)
+ABORT, while not BUSY                  no effect
+START and ABORT, while BUSY            the test stops, and START is refused
+                                       with REFUSED set
+START and ABORT, while not BUSY        as START alone
+=====================================  =====================================
+
+A refused START changes nothing but REFUSED. After an ABORT the macros latch
+no further operation, A_BIST_EN falls at the next falling edge of clk_core and
+BUSY falls at most four clk_core cycles after the edge that takes the write.
+Once BUSY is low, ABORTED reads 1 while DONE and PASS stay 0. FAIL and
+MBIST_FAILURE keep what the test had found.
+
+During the test
+~~~~~~~~~~~~~~~
+
+==================================  =========================================
+request or event while BUSY         outcome
+==================================  =========================================
+COMMAND.ARM                         refused, ARM_REFUSED sets
+COMMAND.FIT or COMMAND.REFILL       refused, FIT_REFUSED sets
+COMMAND.CLEAR                       as usual
+APB read of CAPDRV, CAPFWD,         completes with apb_pslverr high and
+CAPRFL, TBL_E, TBL_S, PMAT_I or     prdata zero
+PMAT_Q
+any other register access           as usual
+drive and feedback samples          processed, on the reset gains, and
+                                    nothing is captured
+rst_core_n                          the test stops at once, A_BIST_EN falls
+                                    in either clock phase, and the MBIST
+                                    registers read 0 after the reset
+presetn alone                       the test runs on, and its status can be
+                                    read once the APB side is out of reset
+scan shift (test_mode high)         A_BIST_EN is low whatever the controller
+                                    holds
+==================================  =========================================
+
+FIT_DONE keeps its value through the test. A memory read fails if it
+completes while BUSY is high, and one that completes after BUSY has fallen
+returns the word as usual. No memory read can be pending when START is
+accepted, because the bridge carries one access at a time.
+
+The loaded flags clear when START is accepted, so from then on the drive path
+passes every sample through unchanged on its reset gains, as after a reset,
+and STATUS.LOADED reads zero. It stays so until the next refill, by
+COMMAND.REFILL or a fit.
+
+Memory contents
+~~~~~~~~~~~~~~~
+
+================================  ==========================================
+after                             contents of all six memories
+================================  ==========================================
+a test that ran to DONE           every word zero, the failing cells aside
+an ABORT                          undefined
+rst_core_n during the test        undefined
+================================  ==========================================
+
+The coefficients are registers and the test leaves them as they were, so a
+REFILL writes the tables from them again. CAP_GOOD keeps its value, but the
+capture buffers then hold zeros, so a new capture must be made before the next
+FIT.
+
 Resets
 ------
 
 rst_core_n resets the core: the drive pipeline (all outputs zero, valid and gate
 low), the loaded flags (every tap back to its reset gain), the coefficients (to
-the reset coefficients), the capture and fit state, and the core registers
-(LAMBDA, GNORM, CAPSTRT, FBDELAY, STATUS) to their reset values. The SRAM
-contents are kept but unused. presetn resets the APB slave only. A reset of one
+the reset coefficients), the capture and fit state, the memory self-test, and
+the core registers (LAMBDA, GNORM, CAPSTRT, FBDELAY, STATUS, MBIST_STATUS,
+MBIST_FAILURE) to their reset values. The SRAM contents are kept but unused,
+except that a reset in the middle of a self-test leaves them undefined. presetn resets the APB slave only. A reset of one
 domain alone leaves the other running:
 
 * While the core is in reset, drive and feedback samples are ignored, and an APB

@@ -313,8 +313,9 @@ stand, for example after software has written them.
 Units
 -----
 
-Each module is in its own file under ``rtl/``. SRAMs, clock gates and
-synchronizers are instances of wrappers.
+Each module is in its own file under ``rtl/``, except the two of the memory
+self-test, which come with the change to release 1.1 (section Layout change).
+SRAMs, clock gates and synchronizers are instances of wrappers.
 
 =====================  =======================================================
 module                 function
@@ -333,10 +334,13 @@ dpd_sram_64x64         wrapper of RM_IHPSG13_1P_64x64_c2_bm_bist
 dpd_clock_gate         wrapper of sg13g2_slgcp_1
 dpd_sync               two-flop synchronizer
 dpd_reset_sync         reset synchronizer with test bypass
+dpd_mbist              memory self-test controller, its registers and
+                       failure record
+dpd_mbist_compare      read comparison and mismatch flag of one SRAM
 =====================  =======================================================
 
-The SRAM wrappers tie the BIST inputs off, A_DLY high and the bit masks high
-(every write is a full word). Each read is registered at the macro's output pins
+The SRAM wrappers hold A_DLY high and the bit masks high (every write is a full
+word), and bring the BIST ports out to the memory self-test. Each read is registered at the macro's output pins
 with no logic in between, so read data is available two cycles after the
 request: the macro latches the request at the next edge and the output register
 takes the data at the edge after.
@@ -391,10 +395,11 @@ it. Only the request and acknowledge flags are reset. The minimum reset lengths
 of the interface specification let an interrupted handshake settle before either side can
 start another.
 
-The fit engine, the capture unit and the APB registers are clock-gated through
-wrappers of sg13g2_slgcp_1 whose test enable is scan_en. Each gate is held open
-while its domain's synchronized reset is asserted, so that every gated register
-sees its reset at a clock edge even where the reset was already low at power-up.
+The fit engine, the capture unit, the APB registers and the self-test
+controller are clock-gated through wrappers of sg13g2_slgcp_1 whose test enable
+is scan_en. Each gate is held open while its domain's synchronized reset is
+asserted, so that every gated register sees its reset at a clock edge even
+where the reset was already low at power-up.
 
 Test
 ----
@@ -404,6 +409,354 @@ No chain mixes clocks or ends on a synchronizer's first stage. The scan ports
 stand in the RTL with scan_out tied low, and the chains are stitched in the
 layout after a first global placement, by location. In mode shift both clocks run
 at 25 MHz, scan_en is high and test_mode is high.
+
+Scan does not reach the SRAM arrays. They have a self-test of their own
+(section Memory self-test).
+
+Memory self-test
+----------------
+
+Release 1.2 adds a production test of the six SRAMs. A controller drives the
+macros' BIST ports at clk_core speed with a March C- test in two backgrounds,
+each read is compared beside its memory, and the controller records which
+memories failed and where the first failure lay. Software starts the test and
+reads its result over APB through the core register block (the interface
+specification, section Memory self-test). A test takes 10,248 clk_core cycles
+and leaves every word of every memory at zero.
+
+Memories
+~~~~~~~~
+
+=====  ================  ==================================  ========  ========
+index  memory            instance                            words     clock
+=====  ================  ==================================  ========  ========
+0      drive buffer      u_capture.u_cap_drv.u_macro         512 x 32  clk_core
+1      forward buffer    u_capture.u_cap_fwd.u_macro         512 x 32  clk_core
+2      reflected buffer  u_capture.u_cap_rfl.u_macro         512 x 32  clk_core
+3      table of tap 0    u_drive.g_tap[0].u_table.u_macro    256 x 64  clk_core
+4      table of tap 1    u_drive.g_tap[1].u_table.u_macro    256 x 64  clk_core
+5      matrix            u_fit.u_pmat.u_macro                64 x 64   fit_clk
+=====  ================  ==================================  ========  ========
+
+The index is the one that the registers report. The matrix runs on fit_clk,
+the output of u_cg_fit, whose enable the test holds high while it runs.
+
+Each macro's A_BIST_CLK is joined to its A_CLK net. The wrapper carries the
+controller's address, MEN, WEN and REN to the BIST pins, drives A_BIST_DIN from
+the two pattern bits (below) and ties A_BIST_BM high. The controller, dpd_mbist
+(u_mbist in the top level), runs on the gated clock of its own clock gate
+u_cg_mbist. The gate is enabled while the test runs, up to the fall of
+A_BIST_EN, in the EXEC cycle of a bridge access to an MBIST register and while
+the core is in reset. Every input of u_mbist is a register output or a port of
+the block, never a combinational signal of the existing logic, so that the
+layout change can find each of them as a net of release 1.1's layout.
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- first with background 0 (checkerboard) and then with
+background 1 (solid):
+
+=======  ====  =====  =========================
+element  code  order  operations at each address
+=======  ====  =====  =========================
+M0       0     up     w0
+M1       1     up     r0, w1
+M2       2     up     r1, w0
+M3       3     down   r0, w1
+M4       4     down   r1, w0
+M5       5     up     r0
+=======  ====  =====  =========================
+
+One 9-bit test address counts 0 to 511 in an up element and 511 to 0 in a down
+element. One operation is issued in every clk_core cycle, with no gap between
+operations, elements or backgrounds. In an element of two operations the read
+and the write of an address fall in consecutive cycles, read first.
+
+For bit i of the word at address a, the value "0" is (i + a) mod 2 in the
+checkerboard and 0 in the solid background, and "1" is its complement. So the
+even bits of a checkerboard word hold a[0] and the odd bits hold its inverse. A
+read of "0" expects the background word and a read of "1" its complement. Every
+operation therefore needs only two pattern bits, one for the even data bits
+and one for the odd, and the wrappers repeat them over the data pins.
+
+A memory of depth D takes part only in the cycles whose address is below D. In
+the other cycles its MEN is low. The controller keeps one MEN output for each
+depth:
+
+=====  ========  ================  =============================
+depth  memories  addresses         operations in each background
+=====  ========  ================  =============================
+512    0, 1, 2   0 to 511          5,120
+256    3, 4      0 to 255          2,560
+64     5         0 to 63           640
+=====  ========  ================  =============================
+
+In a down element the smaller memories wait while the address counts down to
+their depth, and then run in step with the buffers. The test ends with
+background 1's M5, which reads zero everywhere, so every word of every memory
+holds zero afterwards.
+
+Controller timing
+~~~~~~~~~~~~~~~~~
+
+Edge E0 is the rising edge of clk_core that ends the EXEC cycle of the bridge's
+write of MBIST_CONTROL with START set, and at which START is accepted. En is the
+n-th rising edge after it. The reference model, the RTL and the testbench keep
+to this timing to the cycle.
+
+==================  ==========================================================
+edge                event
+==================  ==========================================================
+E0                  START is accepted. BUSY rises, and DONE, PASS, REFUSED,
+                    ABORTED, FAIL and the failure record clear. Both loaded
+                    flags of the drive path clear.
+E1, E2              A_BIST_EN is low.
+E2 to E3            A_BIST_EN rises at the falling edge.
+E3, E4              The macros latch no operation (A_BIST_EN high, MEN low).
+E5 + k              The macros latch operation k, for k = 0 to 10,239.
+E10244              The last operation (background 1, M5, r0 at address 511).
+E10245, E10246      The macros latch no operation.
+E10246              The last mismatch flag of the buffers and the matrix is
+                    registered.
+E10246 to E10247    A_BIST_EN falls at the falling edge.
+E10247              The controller takes the last flag.
+E10248              BUSY falls and DONE rises. PASS rises if no FAIL bit is
+                    set.
+==================  ==========================================================
+
+The count follows from the operations and the controller's start and drain:
+
+==========================================  ======
+part                                        cycles
+==========================================  ======
+start, E1 to E4                             4
+operations, 10 x 512 x 2, E5 to E10244      10,240
+drain, E10245 to E10248                     4
+from START's acceptance to DONE             10,248
+==========================================  ======
+
+10,248 cycles take 89.1 us at 115 MHz. The design goal is at most 10,500.
+
+The controller registers every value for the BIST pins (address, the MEN of
+each depth, WEN, REN and the two pattern bits) on the rising edge before the
+one at which the macros latch it, so every path from the controller to the
+macro pins has a whole cycle. A_BIST_EN comes from a register on the falling
+edge of clk_core and is gated low by test_mode. The macros latch nothing in
+the two cycles after it rises and the two before it falls, so that the switch
+between the ports never meets an operation (section BIST pin timing). The
+loaded flags are cleared at E0, two cycles before the switch, so that the
+drive path runs on its reset gains and no longer uses what its table reads
+return. It stays on them until the next refill.
+
+Comparison
+~~~~~~~~~~
+
+Each SRAM wrapper holds a dpd_mbist_compare with one mismatch flop on the
+wrapper's clock, reset through a new rst_n port. The expected word is one
+pattern bit repeated over the even data bits and another over the odd bits, so
+the comparison needs no XOR for each bit. The even bits feed an AND tree and
+an OR tree, and so do the odd bits. A half that should read 1 mismatches when
+its AND is 0, and a half that should read 0 mismatches when its OR is 1. The
+flag is set for one cycle after a read that mismatches.
+
+=========  =================================  ===========  =======  ========
+memories   compared at                        A_DOUT       flag     recorded
+                                              delay
+=========  =================================  ===========  =======  ========
+3, 4       A_DOUT pins of the macro           5.21 to      E + 1    E + 2
+                                              5.24 ns
+0, 1, 2    read registers cap_drv_rdata,      6.44 to      E + 2    E + 3
+           cap_fwd_rdata and rfl_rdata        6.45 ns
+5          read register u_fit.pmat_rb_word   5.22 to      E + 2    E + 3
+                                              5.27 ns
+=========  =================================  ===========  =======  ========
+
+E is the edge at which the macro latches the read. The read registers take
+A_DOUT at every edge of their clock, which for the matrix is fit_clk, held open.
+The A_DOUT column gives the delay from A_CLK in the kit's slow Liberty at the
+macros' loads and clock slews (0.12 to 0.14 ns) in release 1.1's routed layout,
+without derating.
+
+A flop beside a table has about 2.5 ns after A_DOUT for the tree and its wires
+at the slow corner, once the 5% derate, the setup uncertainty and the flop's
+setup are taken off. That leaves room for a tree of 32 inputs, so the tables
+are compared at their pins. Each tree input adds a gate and a short wire to a
+table output, about 0.02 ns of A_DOUT delay for each 10 fF, against the
++2.3 ns of setup that the S4 registers have. The 512 x 32 buffers
+leave about 1.3 ns to their read registers, which is too little for a tree,
+its wires and the margin of the read-back on the kit's Liberty. The buffers
+and the matrix are therefore compared one cycle later from their read
+registers, which leaves the comparison a whole cycle.
+
+The controller takes the six flags at the next edge. It keeps the address,
+element and background of each read in a pipeline that matches the two flag
+latencies. A flag sets FAIL[i] of its memory, which stays set until the next
+accepted START. While no failure is recorded, a flag also makes the controller
+record the memory index, address, element and background of the failing read,
+with VALID. If several flags arrive at the same edge, the lowest memory index
+is recorded. A single fault makes only one memory fail, so the record is then
+the earliest failing read of that memory.
+
+BIST pin timing
+~~~~~~~~~~~~~~~
+
+The BIST inputs have the same setup and hold tables as the functional inputs
+that they replace. The holds below are the larger of the rising and falling
+values at the smallest slews of the kit's tables:
+
+==================  ========  ===========  ===========
+pins                macros    hold, slow   hold, fast
+==================  ========  ===========  ===========
+A_BIST_ADDR         all       0.85 ns      0.34 ns
+A_BIST_DIN          512 x 32  0.91 ns      0.36 ns
+A_BIST_DIN          x 64      1.05 ns      0.41 ns
+A_BIST_MEN          all       0.38 ns      0.18 ns
+A_BIST_WEN          all       0.38 ns      0.18 ns
+A_BIST_REN          all       0.42 ns      0.19 ns
+==================  ========  ===========  ===========
+
+The hold grows with the slew of A_CLK, by about 0.1 ns at the 0.13 ns that the
+clock tree delivers at the slow corner. The controller's clock to output and
+its wires do not cover holds of up to 1.05 ns with the 0.1 ns margin that the
+flow keeps on SRAM inputs. The delay is put on each pattern trunk ahead of its
+fanout to one macro's pins. A pattern bit reaches 16 or 32 data pins of a
+macro through buffers of at most 8 loads, and the delay cells stand before
+them, so that the repair adds a few cells a memory and not one a pin. The
+address and control pins, one of each a macro, are repaired as usual.
+A_BIST_BM is tied high and has no timing.
+
+A_BIST_EN switches the macro's inputs between the two ports, and the Liberty
+gives it no timing arc. It must change only while no input that it switches
+is inside its setup or hold window. The register that drives it is clocked on
+the falling edge of clk_core, and a data check (set_data_check) on A_BIST_EN
+against each macro's A_CLK bounds its arrival at that macro:
+
+* A change may not arrive before the falling edge of A_CLK at the macro.
+* A change must settle 0.97 ns before the next rising edge of A_CLK, the
+  largest setup of any input that A_BIST_EN switches in the slow tables (A_MEN
+  and A_WEN falling, at the tables' largest slews).
+
+The hold windows end at most 1.38 ns after the rising edge, over the whole of
+the slow tables, long before the falling edge at 4.35 ns. Both checks are made
+at both corners.
+
+A lower bound taken from the clock source, such as a minimum delay, would not
+do. It counts the launch register's clock latency (1.28 ns on average) into
+the path, so every launch meets it, while what matters is A_CLK's own arrival
+at the macro. Launched on the rising edge, A_BIST_EN would reach the macros
+0.2 to 0.6 ns after A_CLK, inside the 0.85 ns hold of A_ADDR and the 1.05 ns
+hold of A_BIST_DIN, and such a bound would still be met. The data check
+compares both arrivals at the macro itself.
+
+Fault coverage
+~~~~~~~~~~~~~~
+
+=================================  ==========================================
+faults                             coverage
+=================================  ==========================================
+stuck-at 0 and 1                   every cell, which is read as 0 and as 1
+transition, rising and falling     every cell, since each write of 1 and of 0
+                                   is read before the next write
+address decoder                    every address, by the up and down orders
+coupling between words             every pair of words, as March C- detects
+                                   inversion, idempotent and state coupling
+coupling inside a word             between neighbouring bits only, which the
+                                   checkerboard holds at opposite values
+=================================  ==========================================
+
+The bit masks are held high, so the mask function is not tested. The test has
+no pause, so it does not test retention.
+
+Fault models
+~~~~~~~~~~~~
+
+These faults define the test for the reference model and the testbench alike.
+A fault is injected in one memory, and cell (a, b) is bit b of word a.
+
+=================  ======================  ====================================
+name               parameters              behaviour
+=================  ======================  ====================================
+sa0, sa1           a, b                    cell (a, b) always holds 0 (sa0)
+                                           or 1 (sa1)
+tf_rise, tf_fall   a, b                    a write that would take cell (a, b)
+                                           from 0 to 1 (rise) or from 1 to 0
+                                           (fall) leaves it unchanged
+af                 a1, a2                  words a1 and a2 are aliased, and a
+                                           write to either writes both
+cf_word            a_aggr, a_victim, b     a rising transition of cell
+                                           (a_aggr, b) inverts cell
+                                           (a_victim, b)
+cf_bit             a, b                    a rising transition of cell (a, b)
+                                           inverts cell (a, b + 1) of the same
+                                           word, after the write
+=================  ======================  ====================================
+
+The model applies a fault after every write. The testbench applies it by
+writing the array of the kit's SRAM model at the falling edge after every
+clock edge at which the memory may have been written. Both keep a shadow of
+the array as the fault logic last left it. The model computes the expected
+failure record (index, address, element and background) for any single fault.
+
+Area
+~~~~
+
+Release 1.1 fills 52.81% of the core, with 687,289 um2 of cells and
+476,010 um2 of macros in a core of 2,202,776 um2. That is 4,170 um2 below the
+limit of 53%.
+The figures below for the change are estimates. The measured ones are in the
+run records.
+
+==============================================  ======================
+item                                            area (estimate)
+==============================================  ======================
+new scan flops, 90 to 100 at 63.5 um2           5,700 to 6,350 um2
+new gates, 450 to 600 at 9 to 10 um2            4,000 to 6,000 um2
+tie-high cells of A_BIST_BM, 36 at 7.26 um2     260 um2
+new cells                                       10,000 to 12,600 um2
+room below 53% in release 1.1                   4,170 um2
+tie cells of the BIST pins, 655 at 7.26 um2     4,750 um2
+room without area recovery                      8,920 um2
+==============================================  ======================
+
+In release 1.1 each of the 655 BIST pins is held by a tie cell of its own. The
+change frees them all, and the 288 pins of A_BIST_BM then need tie-high cells
+again, at up to 8 pins a cell. The hold cells and the buffers of the pattern
+trunks come on top, a few cells a memory. Area recovery must pay the rest,
+about 1,000 to 3,700 um2 and the hold cells. It removes and downsizes cells
+only as far as setup on the kit's Liberty stays at +0.10 ns or better
+(release 1.1 reads back +0.18 ns). The recoverable area is measured on release 1.1's database before
+the change is built.
+
+Layout change
+~~~~~~~~~~~~~
+
+Release 1.1's RTL, constraints and testbench stay as released. The change is
+kept as a patch of the RTL and one of the testbench, with the two new modules
+beside them, and the flow applies them to copies. The layout of release 1.2 is
+release 1.1's routed database with the test added, built as follows:
+
+#. The whole patched RTL is synthesized again. This netlist serves only the
+   equivalence proofs against the patched RTL.
+#. dpd_mbist and dpd_mbist_compare are synthesized alone, one compare for each
+   width.
+#. A script places them on release 1.1's routed database. It finds every
+   object that it touches by query (instances, pins and nets by their RTL
+   names), connects the new ports, removes the tie cells of the BIST pins and
+   places every new cell beside what it reads, without moving an existing
+   cell.
+#. New clock sinks join leaves of their own clock within the tree's spread and
+   the fanout limit of 8. A_BIST_CLK would be the ninth pin on its macro's
+   leaf, so one flop on that leaf is first joined to a neighbouring leaf with
+   room.
+#. Each new flop joins the nearest scan chain of its own clock, and the
+   falling-edge register of A_BIST_EN heads its chain.
+#. Timing is repaired on the new and touched nets only, the hold of the BIST
+   pins as above, and area recovery takes what the change still needs.
+#. The new and touched nets are routed incrementally, and the detailed route,
+   antenna and DRC checks follow.
+#. Sign-off compares the layout with release 1.1 through its frozen check. Its
+   exceptions list every removed, added and reconnected cell with its reason.
 
 Size
 ----
