@@ -115,8 +115,10 @@ $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
 ci-flow: place
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release judges the release bars
+# release 1.1 first, then the memory self-test change on its database
 signoff: gds power-sources scan-shift scan-shift-cases routed-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+	$(MAKE) mbist-signoff
 
 # static drop at the least feed that the chip may give, in a folder of its own
 ir-sparse: gds power-sources
@@ -132,3 +134,4 @@ $(BUILD_DIR)/power_peak.rpt: $(BUILD_DIR)/5_final.odb $(FLOW_DIR)/power_peak.tcl
 	cat $@
 
 include pictures.mk
+include eco/mbist/mbist.mk

@@ -1,0 +1,115 @@
+# clocks, resets and scan of the placed new cells
+
+proc eco_sinks {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
+}
+
+# buffers for groups of at most size pins, placed at each group's middle, and a level above them while the source has too many
+proc eco_iterm_tree {source iterms master prefix {size 8}} {
+  set level 0
+  while {[llength $iterms] > $size} {
+    set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm {*}[eco_centre [$iterm getInst]]}]]
+    set strips [expr {max(1, int(ceil(sqrt(([llength $iterms] + $size - 1) / $size))))}]
+    set per_strip [expr {([llength $sorted] + $strips - 1) / $strips}]
+    set inputs {}
+    set index 0
+    for {set start 0} {$start < [llength $sorted]} {incr start $per_strip} {
+      set strip [lsort -integer -index 2 [lrange $sorted $start [expr {$start + $per_strip - 1}]]]
+      for {set first 0} {$first < [llength $strip]} {incr first $size} {
+        set group [lrange $strip $first [expr {$first + $size - 1}]]
+        set buffer [eco_cell $master "${prefix}_${level}_$index"]
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [eco_net "${prefix}_${level}_${index}_net"]
+        foreach item $group {
+          eco_attach [lindex $item 0] $net
+        }
+        eco_connect $buffer X $net
+        lappend inputs [$buffer findITerm A]
+        incr index
+      }
+    }
+    set iterms $inputs
+    incr level
+  }
+  foreach iterm $iterms {
+    eco_attach $iterm $source
+  }
+}
+
+# controller clock: a tree below its own gate
+set gated_sinks [eco_sinks $gated_clock]
+eco_iterm_tree $gated_clock $gated_sinks sg13g2_buf_4 clkbuf_mbist
+puts "mbist: [llength $gated_sinks] sinks on the controller's gated clock"
+
+# each macro's leaf takes A_BIST_CLK, so one flop moves to the nearest other leaf with room first
+set moved {}
+foreach {index macro kind width register} $memories {
+  set leaf [eco_pin_net [eco_inst $macro] A_CLK]
+  regexp {^clknet_leaf_[0-9]+_(.*)$} [$leaf getName] -> root
+  while {[eco_sink_count $leaf] > 8} {
+    set flop ""
+    foreach iterm [eco_sinks $leaf] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [$inst getName] ni $moved} {
+        set flop $inst
+        break
+      }
+    }
+    if {$flop eq ""} {
+      fail "mbist: no flop to move off [$leaf getName]"
+    }
+    set target [eco_nearest_leaf $flop "clknet_leaf_*_$root" 8 [list [$leaf getName]]]
+    eco_connect $flop CLK $target
+    lappend moved [$flop getName]
+    puts "mbist: [$flop getName] moved from [$leaf getName] to [$target getName]"
+  }
+}
+
+# compare flops on the nearest leaf of their macro's clock with room
+foreach {index prefix} $compares {
+  set leaf [eco_pin_net [eco_inst [lindex $memories [expr {[lsearch -exact $memories $index] + 1}]]] A_CLK]
+  regexp {^clknet_leaf_[0-9]+_(.*)$} [$leaf getName] -> root
+  set placeholder [eco_net "${prefix}clk"]
+  foreach iterm [eco_sinks $placeholder] {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] [eco_nearest_leaf [$iterm getInst] "clknet_leaf_*_$root"]
+  }
+  odb::dbNet_destroy $placeholder
+}
+
+# resets: the controller's leaves below new buffers on the second level of the core tree, each compare on a third-level net with room
+proc eco_reset_nets {pattern} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match $pattern [$net getName]] && [eco_sink_count $net] < 8} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+set reset_sinks [eco_sinks $mbist_reset]
+set second_level [eco_reset_nets reset_core_2_*_net]
+set leaves {}
+eco_iterm_tree [eco_net reset_core_mbist_root] $reset_sinks sg13g2_buf_2 reset_core_mbist 8
+set tops [eco_sinks [eco_net reset_core_mbist_root]]
+if {[llength $tops] > [llength $second_level]} {
+  fail "mbist: [llength $tops] reset buffers for the controller, but [llength $second_level] second-level reset nets with room"
+}
+foreach iterm $tops net [lrange $second_level 0 [llength $tops]-1] {
+  eco_connect [$iterm getInst] A $net
+}
+odb::dbNet_destroy [eco_net reset_core_mbist_root]
+foreach {index prefix} $compares {
+  set placeholder [eco_net "${prefix}rst_n"]
+  foreach iterm [eco_sinks $placeholder] {
+    set buffer [eco_cell sg13g2_buf_2 "reset_core_mbist_compare_$index"]
+    $buffer setLocation {*}[eco_centre [$iterm getInst]]
+    $buffer setPlacementStatus PLACED
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] [eco_net "reset_core_mbist_compare_${index}_net"]
+    eco_connect $buffer X [eco_net "reset_core_mbist_compare_${index}_net"]
+    eco_connect $buffer A [eco_nearest_leaf [$iterm getInst] reset_core_3_*_net]
+  }
+  odb::dbNet_destroy $placeholder
+}
