@@ -40,7 +40,8 @@ if {$routed} {
 # clock arrival at a register, midway between early and late
 proc arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {![regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  # a falling-edge register has no rising arrival, which the report shows as ---
+  if {![regexp {\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
     return ""
   }
   expr {($early + $late) / 2.0}

@@ -120,10 +120,16 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 }
 
 # full scan
+# the spare groups' flops wait unconnected for metal-only fixes, so they are counted apart
 set plain 0
 set stray 0
+set spares 0
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] && ![is_scan_flop $inst]} {
+    incr spares
     continue
   }
   if {![is_scan_flop $inst]} {
@@ -141,7 +147,7 @@ if {$stray} {
 
 if {[wanted chains]} {
   result chains [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "[llength $lengths] chains of [join $lengths {, }] flops, each in one clock"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "[llength $lengths] chains of [join $lengths {, }] flops, each in one clock, and $spares spare flops off the chains"}]
 }
 
 exit [expr {$failures > 0}]

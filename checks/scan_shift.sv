@@ -6,7 +6,7 @@ module scan_shift_tb;
   localparam int MARGIN = 32;
   localparam int WALK = 32;
 
-  logic        shift_clk = 1'b0;
+  logic        shift_clk = 1'b1;
   logic        resets_n = 1'b1;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
@@ -95,14 +95,22 @@ module scan_shift_tb;
     end
   endtask
 
-  // scan_in changes and scan_out is read at the falling edge, half a period from either shift
+  // the clock starts high, so a falling-edge head takes its first bit before the first shift
+  // scan_in changes a quarter period after each shift, within the tester's input budget, and everything is read a quarter period before the next
   initial begin
     for (int chain = 0; chain < 8; chain++) begin
       scan_in[chain] = pattern[chain][0];
     end
 
     for (int shift_edge = 1; shift_edge <= EDGES; shift_edge++) begin
-      @(negedge shift_clk);
+      @(posedge shift_clk);
+      #(PERIOD / 4);
+      if (shift_edge < EDGES) begin
+        for (int chain = 0; chain < 8; chain++) begin
+          scan_in[chain] = pattern[chain][shift_edge];
+        end
+      end
+      #(PERIOD / 2);
 
       for (int chain = 0; chain < 8; chain++) begin
         if (shift_edge >= LENGTH[chain]) begin
@@ -114,18 +122,19 @@ module scan_shift_tb;
       end
 
       // every flop against its place in the list, so that the walking ones find any two out of order
+      // a falling-edge head already holds the bit that the next shift moves on
       for (int chain = 0; chain < 8; chain++) begin
+        if (HEAD[chain] && shift_edge < EDGES) begin
+          flops_compared++;
+          if (head_q[chain] !== pattern[chain][shift_edge]) begin
+            flop_error(chain, -1, shift_edge, head_q[chain], pattern[chain][shift_edge]);
+          end
+        end
         for (int position = 0; position < LENGTH[chain] && position < shift_edge; position++) begin
           flops_compared++;
           if (flop_q[chain][position] !== pattern[chain][shift_edge - 1 - position]) begin
             flop_error(chain, position, shift_edge, flop_q[chain][position], pattern[chain][shift_edge - 1 - position]);
           end
-        end
-      end
-
-      if (shift_edge < EDGES) begin
-        for (int chain = 0; chain < 8; chain++) begin
-          scan_in[chain] = pattern[chain][shift_edge];
         end
       end
     end
