@@ -26,24 +26,30 @@ MBIST_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open
 MBIST_SYNTH := $(MBIST_DIR)/synth
 MBIST_MODULE_FILES = build/mbist/rtl/dpd_mbist_compare.sv build/mbist/rtl/dpd_mbist.sv
 MBIST_MODULES := $(MBIST_SYNTH)/dpd_mbist.v $(MBIST_SYNTH)/compare32.v $(MBIST_SYNTH)/compare64.v
+MBIST_RTL_STAMP := $(MBIST_DIR)/rtl.sha
+
+# synthesis follows the patched rtl alone, not the benches
+$(MBIST_RTL_STAMP): $(MBIST_SOURCES) FORCE
+	sha256sum $(MBIST_DIR)/rtl/*.sv > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: mbist-synth
 mbist-synth: $(MBIST_SYNTH)/tenino_dpd.v $(MBIST_MODULES)
 
-$(MBIST_SYNTH)/tenino_dpd.v: $(MBIST_SOURCES) tools/synth.tcl constraints/func.sdc
+$(MBIST_SYNTH)/tenino_dpd.v: $(MBIST_RTL_STAMP) tools/synth.tcl constraints/func.sdc
 	rm -rf $(MBIST_SYNTH)/stages
 	mkdir -p $(MBIST_SYNTH)
 	$(SYNTH) tools/synth.tcl $(MBIST_SYNTH) $(THREADS) 1 constraints/func.sdc $(MBIST_RTL_FILES) > $(MBIST_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(MBIST_SYNTH)/synth.log; exit 1; }
 	cat $(MBIST_SYNTH)/counts.txt
 
-$(MBIST_SYNTH)/dpd_mbist.v: $(MBIST_SOURCES) tools/synth_module.tcl eco/mbist/module.sdc
+$(MBIST_SYNTH)/dpd_mbist.v: $(MBIST_RTL_STAMP) tools/synth_module.tcl eco/mbist/module.sdc
 	mkdir -p $(MBIST_SYNTH)
 	$(SYNTH) tools/synth_module.tcl $(MBIST_SYNTH) $(THREADS) dpd_mbist eco/mbist/module.sdc \
 		build/mbist/rtl/tenino_dpd_pkg.sv $(MBIST_MODULE_FILES) > $(MBIST_SYNTH)/dpd_mbist.log 2>&1 \
 		|| { tail -20 $(MBIST_SYNTH)/dpd_mbist.log; exit 1; }
 
-$(MBIST_SYNTH)/compare%.v: $(MBIST_SOURCES) tools/synth_module.tcl eco/mbist/module.sdc
+$(MBIST_SYNTH)/compare%.v: $(MBIST_RTL_STAMP) tools/synth_module.tcl eco/mbist/module.sdc
 	mkdir -p $(MBIST_SYNTH)
 	MODULE_PARAMETERS=WIDTH=$* MODULE_NAME=compare$* $(SYNTH) tools/synth_module.tcl $(MBIST_SYNTH) $(THREADS) dpd_mbist_compare \
 		eco/mbist/module.sdc build/mbist/rtl/tenino_dpd_pkg.sv $(MBIST_MODULE_FILES) > $(MBIST_SYNTH)/compare$*.log 2>&1 \
@@ -140,5 +146,13 @@ mbist-handoff: $(MBIST_FINAL)
 	$(MAKE) BUILD_DIR=$(MBIST_LAYOUT) $(MBIST_AS_BUILT) -o $(MBIST_LAYOUT)/5_final.def handoff
 
 # release 1.2's sign-off, after release 1.1's, with the same arguments
-mbist-signoff: $(MBIST_FINAL) mbist-frozen mbist-checks mbist-handoff reset-x-mbist reset-x-mbist-cases
+mbist-signoff: $(MBIST_FINAL) mbist-picture mbist-frozen mbist-checks mbist-handoff reset-x-mbist reset-x-mbist-cases
 	signoff run signoff/tenino_dpd_mbist.toml $(SIGNOFF_ARGS)
+
+# picture of the change's cells on release 1.1's layout
+.PHONY: mbist-picture
+mbist-picture: $(MBIST_LAYOUT)/5_final.png
+$(MBIST_LAYOUT)/5_final.png: $(MBIST_LAYOUT)/5_final.def flow/mbist/picture.tcl $(PICTURE_SCRIPTS)
+	LAYOUT=$< ADDED=$(MBIST_LAYOUT)/added.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/mbist/picture.tcl \
+		> $(MBIST_LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(MBIST_LAYOUT)/logs/picture.log; exit 1; }
+	grep '^picture:' $(MBIST_LAYOUT)/logs/picture.log

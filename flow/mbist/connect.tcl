@@ -92,7 +92,7 @@ proc eco_reset_nets {pattern} {
 set reset_sinks [eco_sinks $mbist_reset]
 set second_level [eco_reset_nets reset_core_2_*_net]
 set leaves {}
-eco_iterm_tree [eco_net reset_core_mbist_root] $reset_sinks sg13g2_buf_2 reset_core_mbist 8
+eco_iterm_tree [eco_net reset_core_mbist_root] $reset_sinks sg13g2_buf_4 reset_core_mbist 8
 set tops [eco_sinks [eco_net reset_core_mbist_root]]
 if {[llength $tops] > [llength $second_level]} {
   fail "mbist: [llength $tops] reset buffers for the controller, but [llength $second_level] second-level reset nets with room"
@@ -104,7 +104,7 @@ odb::dbNet_destroy [eco_net reset_core_mbist_root]
 foreach {index prefix} $compares {
   set placeholder [eco_net "${prefix}rst_n"]
   foreach iterm [eco_sinks $placeholder] {
-    set buffer [eco_cell sg13g2_buf_2 "reset_core_mbist_compare_$index"]
+    set buffer [eco_cell sg13g2_buf_4 "reset_core_mbist_compare_$index"]
     $buffer setLocation {*}[eco_centre [$iterm getInst]]
     $buffer setPlacementStatus PLACED
     eco_connect [$iterm getInst] [[$iterm getMTerm] getName] [eco_net "reset_core_mbist_compare_${index}_net"]

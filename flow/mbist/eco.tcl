@@ -122,8 +122,8 @@ source flow/mbist/connect.tcl
 # new flops on the nearest chain of their own clock, the falling-edge register at the head of its chain
 set chains [eco_read_chains $::env(CHAINS)]
 foreach flop $::eco_flops {
-  set clock_driver [eco_driver [eco_pin_net $flop CLK]]
-  set falling [string match sg13g2_inv* [[[$clock_driver getInst] getMaster] getName]]
+  # synthesis names a falling-edge register $_DFF_N..., and the fit clock's own tree ends in inverters, so the name decides
+  set falling [regexp {\$_DFFE?_N} [$flop getName]]
   eco_stitch chains $flop clk_core $falling
 }
 eco_write_chains $chains $build_dir/scan_chains.txt
@@ -157,6 +157,20 @@ foreach inst [$block getInsts] {
 set held_nets {}
 foreach net [$block getNets] {
   if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets [$net getName]
+  }
+}
+# the new reset and clock cells and nets keep the tree's depth and sizes, so repair changes none of them
+foreach inst [$block getInsts] {
+  if {[regexp {^(reset_core_mbist|clkbuf_mbist|u_cg_mbist)} [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  set driver [eco_driver $net]
+  if {$driver ne "NULL" && [regexp {^(reset_core_mbist|clkbuf_mbist|u_cg_mbist)} [[$driver getInst] getName]] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets [$net getName]
   }
@@ -220,6 +234,16 @@ close $handle
 if {$violations} {
   fail "the routed change left $violations violations (mbist_drc.rpt)"
 }
+
+# the change's own cells, for the picture and the record
+set handle [open $build_dir/added.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    puts $handle "$name [[$inst getMaster] getName]"
+  }
+}
+close $handle
 
 # lists for the frozen comparison
 set handle [open $build_dir/removed.txt w]

@@ -432,7 +432,8 @@ proc eco_stitch {chains_name flop clock {head 0}} {
   eco_connect $flop SCD $data
   eco_connect $flop SCE [eco_pin_net $next SCE]
   eco_connect $next SCD [scan_output_net [ord::get_db_block] $flop]
-  dict set chains $chain [linsert $members $position [list [$flop getName] $clock]]
+  # a falling-edge head is marked in the list, since it adds no shift to its chain
+  dict set chains $chain [linsert $members $position [list [$flop getName] [expr {$head ? "$clock/fall" : $clock}]]]
   return $chain
 }
 
