@@ -16,6 +16,10 @@ ci:
 	signoff run signoff/tenino_dpd.toml --early $(PLACED)
 	$(MAKE) checks
 	$(MAKE) check-cases
+	$(MAKE) mbist-sources
+	signoff run signoff/tenino_dpd_mbist.toml --only lock,design,bench,mutants
+	$(MAKE) reset-x-mbist
+	$(MAKE) reset-x-mbist-cases
 
 # floorplan and scan targets that sign-off does not measure
 checks: $(PLACED)
