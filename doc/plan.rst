@@ -703,30 +703,32 @@ Area
 
 Release 1.1 fills 52.81% of the core, with 687,289 um2 of cells and
 476,010 um2 of macros in a core of 2,202,776 um2. That is 4,170 um2 below the
-limit of 53%.
-The figures below for the change are estimates. The measured ones are in the
-run records.
+limit of 53%. The change pays for itself in three ways. The 655 tie cells of
+the BIST pins (7.26 um2 each) go, and A_BIST_BM shares the tie-high cell of
+A_BM on each bit. Area recovery downsizes release 1.1's cells where setup on
+the kit's Liberty stays at +0.10 ns or better. Measured on release 1.1 alone,
+before the change was built, that margin leaves 11,420 um2 to recover, and the
+change takes 6,500 um2 of it by downsizing only. The logic ahead of every
+edited register keeps its sizes, because the edit adds a gate to those paths.
 
-==============================================  ======================
-item                                            area (estimate)
-==============================================  ======================
-new scan flops, 90 to 100 at 63.5 um2           5,700 to 6,350 um2
-new gates, 450 to 600 at 9 to 10 um2            4,000 to 6,000 um2
-tie-high cells of A_BIST_BM, 36 at 7.26 um2     260 um2
-new cells                                       10,000 to 12,600 um2
-room below 53% in release 1.1                   4,170 um2
-tie cells of the BIST pins, 655 at 7.26 um2     4,750 um2
-room without area recovery                      8,920 um2
-==============================================  ======================
+The figures of the release 1.2 layout (run record 012):
 
-In release 1.1 each of the 655 BIST pins is held by a tie cell of its own. The
-change frees them all, and the 288 pins of A_BIST_BM then need tie-high cells
-again, at up to 8 pins a cell. The hold cells and the buffers of the pattern
-trunks come on top, a few cells a memory. Area recovery must pay the rest,
-about 1,000 to 3,700 um2 and the hold cells. It removes and downsizes cells
-only as far as setup on the kit's Liberty stays at +0.10 ns or better
-(release 1.1 reads back +0.18 ns). The recoverable area is measured on release 1.1's database before
-the change is built.
+==============================================  ============
+step                                            cell area
+==============================================  ============
+release 1.1                                     687,289 um2
+downsizing of 2,358 cells                       -6,506 um2
+ties of the BIST pins                           -4,754 um2
+controller, compares, edits and trunks          +10,613 um2
+clock and reset leaves                          +406 um2
+repair of the new nets, hold cells included     +3,124 um2
+routed repair and antenna diodes                +263 um2
+release 1.2                                     690,435 um2
+==============================================  ============
+
+Release 1.2 fills 52.95% of the core. The controller holds 61 flops and the
+six compares one each, all mux-scan flops with reset, and the change adds
+1,121 cells in all.
 
 Layout change
 ~~~~~~~~~~~~~
@@ -750,13 +752,21 @@ release 1.1's routed database with the test added, built as follows:
    leaf, so one flop on that leaf is first joined to a neighbouring leaf with
    room.
 #. Each new flop joins the nearest scan chain of its own clock, and the
-   falling-edge register of A_BIST_EN heads its chain.
-#. Timing is repaired on the new and touched nets only, the hold of the BIST
-   pins as above, and area recovery takes what the change still needs.
+   falling-edge register of A_BIST_EN heads its chain. It takes scan_in half
+   a cycle before the chain's first rising-edge flop, so it adds no shift, and
+   the tester's scan_in must settle before the falling edge, which the shift
+   mode's input budget of a quarter period allows.
+#. Area recovery runs first, on the extracted wires of release 1.1, to a
+   target that covers the change. Timing is then repaired on the new cells
+   and nets only, with every cell of release 1.1 locked and held, and the hold
+   of the BIST pins as above. The new reset and clock cells keep the trees'
+   depth, so repair changes none of them.
 #. The new and touched nets are routed incrementally, and the detailed route,
    antenna and DRC checks follow.
-#. Sign-off compares the layout with release 1.1 through its frozen check. Its
-   exceptions list every removed, added and reconnected cell with its reason.
+#. Sign-off compares the layout with release 1.1 through its frozen check of
+   ports, pins, pin order, outline and placement. Its exceptions name the 655
+   removed ties with the pin each held. The flops that leave a macro's clock
+   leaf only change their clock net, so they move nowhere.
 
 Size
 ----

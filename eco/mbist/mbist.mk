@@ -156,3 +156,11 @@ $(MBIST_LAYOUT)/5_final.png: $(MBIST_LAYOUT)/5_final.def flow/mbist/picture.tcl 
 	LAYOUT=$< ADDED=$(MBIST_LAYOUT)/added.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/mbist/picture.tcl \
 		> $(MBIST_LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(MBIST_LAYOUT)/logs/picture.log; exit 1; }
 	grep '^picture:' $(MBIST_LAYOUT)/logs/picture.log
+
+# the area that release 1.1 can give back at the kit's setup margin, measured alone for the record
+.PHONY: mbist-recoverable
+mbist-recoverable: build/tenino_dpd/5_final.odb flow/mbist/recoverable.tcl flow/mbist/recover.tcl
+	mkdir -p $(MBIST_DIR)/recoverable
+	BUILD_DIR=$(MBIST_DIR)/recoverable SDC_FILE=$(SDC_FILE) $(PNR) flow/mbist/recoverable.tcl > $(MBIST_DIR)/recoverable/recoverable.log 2>&1 \
+		|| { tail -20 $(MBIST_DIR)/recoverable/recoverable.log; exit 1; }
+	grep -E '^(recoverable|recover_area|worst slack)' $(MBIST_DIR)/recoverable/recoverable.log

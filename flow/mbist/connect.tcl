@@ -5,12 +5,20 @@ proc eco_sinks {net} {
 }
 
 # buffers for groups of at most size pins, placed at each group's middle, and a level above them while the source has too many
-proc eco_iterm_tree {source iterms master prefix {size 8}} {
+proc eco_iterm_tree {source iterms master prefix {full 8} {top 8}} {
   set level 0
-  while {[llength $iterms] > $size} {
+  while {[llength $iterms] > $top} {
     set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm {*}[eco_centre [$iterm getInst]]}]]
-    set strips [expr {max(1, int(ceil(sqrt(([llength $iterms] + $size - 1) / $size))))}]
-    set per_strip [expr {([llength $sorted] + $strips - 1) / $strips}]
+    # strips of whole groups, so that the level holds no more buffers than the groups that the sinks need
+    # the last level spreads its sinks over as many buffers as the source may drive
+    set count [llength $iterms]
+    set size $full
+    if {($count + $size - 1) / $size <= $top} {
+      set size [expr {($count + $top - 1) / $top}]
+    }
+    set groups [expr {($count + $size - 1) / $size}]
+    set strips [expr {max(1, int(ceil(sqrt($groups))))}]
+    set per_strip [expr {(($groups + $strips - 1) / $strips) * $size}]
     set inputs {}
     set index 0
     for {set start 0} {$start < [llength $sorted]} {incr start $per_strip} {
@@ -39,9 +47,26 @@ proc eco_iterm_tree {source iterms master prefix {size 8}} {
   }
 }
 
-# controller clock: a tree below its own gate
+# controller clock: the gate and a strong buffer in the middle of the controller's flops, and a leaf for each eight
+# the gate's cell is weak, so it drives the buffer beside it alone, which keeps the controller within the tree's spread of insertion delay
 set gated_sinks [eco_sinks $gated_clock]
-eco_iterm_tree $gated_clock $gated_sinks sg13g2_buf_4 clkbuf_mbist
+set clock_root [eco_cell sg13g2_buf_16 clkbuf_mbist_root]
+lassign [eco_mean_place [lmap iterm $gated_sinks {$iterm getInst}]] x y
+foreach inst [list [eco_inst u_cg_mbist.u_cell] $clock_root] {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+eco_iterm_tree [eco_net u_mbist.clk_root] $gated_sinks sg13g2_buf_4 clkbuf_mbist
+eco_connect $clock_root A $gated_clock
+eco_connect $clock_root X [eco_net u_mbist.clk_root]
+# the gate takes the tree's root, as the fit engine's gate does, through a delay cell beside it
+# from the root alone the controller's flops came 0.3 ns before the earliest of release 1.1's, and a net lower in the tree, rerouted, made its whole subtree later
+set clock_delay [eco_cell sg13g2_dlygate4sd1_1 clkbuf_mbist_delay]
+$clock_delay setLocation $x $y
+$clock_delay setPlacementStatus PLACED
+eco_connect $clock_delay A [eco_pin_net [eco_inst u_cg_mbist.u_cell] CLK]
+eco_connect $clock_delay X [eco_net u_mbist.clk_delayed]
+eco_connect [eco_inst u_cg_mbist.u_cell] CLK [eco_net u_mbist.clk_delayed]
 puts "mbist: [llength $gated_sinks] sinks on the controller's gated clock"
 
 # each macro's leaf takes A_BIST_CLK, so one flop moves to the nearest other leaf with room first
@@ -92,7 +117,7 @@ proc eco_reset_nets {pattern} {
 set reset_sinks [eco_sinks $mbist_reset]
 set second_level [eco_reset_nets reset_core_2_*_net]
 set leaves {}
-eco_iterm_tree [eco_net reset_core_mbist_root] $reset_sinks sg13g2_buf_4 reset_core_mbist 8
+eco_iterm_tree [eco_net reset_core_mbist_root] $reset_sinks sg13g2_buf_4 reset_core_mbist 8 [llength $second_level]
 set tops [eco_sinks [eco_net reset_core_mbist_root]]
 if {[llength $tops] > [llength $second_level]} {
   fail "mbist: [llength $tops] reset buffers for the controller, but [llength $second_level] second-level reset nets with room"
