@@ -215,10 +215,20 @@ foreach name $held_nets {
     $net setDoNotTouch 0
   }
 }
-# rerouted nets can break antenna rules that release 1.1 met
-repair_antennas
+# rerouted nets can break antenna rules that release 1.1 met, on held nets such as test_mode too, so every net is free for this step
+set held_for_antennas {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 0
+    lappend held_for_antennas [$net getName]
+  }
+}
+repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_route
 check_antennas
+foreach name $held_for_antennas {
+  [$block findNet $name] setDoNotTouch 1
+}
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
