@@ -42,8 +42,9 @@ tenino_dpd_shift.sdc         constraints of mode shift
 ===========================  ====================================================
 
 The two netlists differ only in the supply pins and in the cells that hold
-devices without logic. The layout of run 010 has no antenna diode and no decap
-cell, so both hold the same 47,045 instances, the 456 spare cells among them
+devices without logic. The layout of release 1.2 (run 012) has no decap cell
+and five antenna diodes, which the LVS netlist holds and the timing netlist
+leaves out, beside 47,472 other instances, the 456 spare cells among them
 (section Spare cells). In the CDL each open output of a spare cell stands on a
 net of its own (_unconnected_1 and on), which the chip's LVS reads as an open
 pin. The LVS netlist leaves out only
@@ -200,7 +201,7 @@ other. Each has its own tree inside the block, built from its pin. In mode
 shift both run at 40 ns (25 MHz). The insertion delay is the mean latency from
 the clock pin to the clock pins of the block's registers, with the SRAM macros
 and clock gates left out, and the range in brackets covers every register and
-SRAM clock pin. The figures come from the hand-off latency reports of run 010,
+SRAM clock pin. The figures come from the hand-off latency reports of run 012,
 with the 5% derates and without a driving cell on the clock pin.
 
 .. list-table::
@@ -212,8 +213,8 @@ with the 5% derates and without a driving cell on the clock pin.
      - insertion delay, fast corner
    * - clk_core
      - south edge, middle
-     - 1.28 ns (1.09 to 1.41)
-     - 0.54 ns (0.45 to 0.62)
+     - 1.30 ns (1.06 to 1.49)
+     - 0.55 ns (0.43 to 0.63)
    * - pclk
      - south edge, east end of the APB pins
      - 0.59 ns (0.51 to 0.64)
@@ -340,12 +341,17 @@ from scan_in[k] to scan_out[k], both in the clock channel on the south edge.
 =======  ========  ================================================
 chain    clock     flops
 =======  ========  ================================================
-0 to 6   clk_core  636 (run 010)
-7        pclk      82 (run 010)
+0 to 6   clk_core  636, 636, 653, 663, 656, 637, 636 (run 012)
+7        pclk      82 (run 012)
 =======  ========  ================================================
 
-The layout splits the flops of each clock into its chains by position, west to
-east, so chains 0 to 6 differ by one flop at most. Each chain runs north up the
+The layout of release 1.1 split the flops of each clock into its chains by
+position, west to east, with 636 flops in each of chains 0 to 6. The self-test
+of release 1.2 stitched its 67 flops into the nearest chain of clk_core.
+Chain 3 starts with the falling-edge register of A_BIST_EN, which takes
+scan_in half a cycle before the chain's first rising-edge flop and adds no
+shift, so chain 3 shifts in 662 cycles. scan_in[3] must settle before the
+falling edge of the shift clock. Each chain runs north up the
 west half of its strip and back south down the east half, in bands 40 um high.
 No chain ends on the first stage of a synchronizer or on a flop without reset,
 so each scan_out shows a known value after reset in functional mode and follows

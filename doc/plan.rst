@@ -720,15 +720,15 @@ release 1.1                                     687,289 um2
 downsizing of 2,358 cells                       -6,506 um2
 ties of the BIST pins                           -4,754 um2
 controller, compares, edits and trunks          +10,613 um2
-clock and reset leaves                          +406 um2
-repair of the new nets, hold cells included     +3,124 um2
-routed repair and antenna diodes                +263 um2
-release 1.2                                     690,435 um2
+clock and reset leaves                          +408 um2
+repair of the new nets, hold cells included     +2,587 um2
+routed repair and antenna diodes                +417 um2
+release 1.2                                     690,054 um2
 ==============================================  ============
 
-Release 1.2 fills 52.95% of the core. The controller holds 61 flops and the
+Release 1.2 fills 52.94% of the core. The controller holds 61 flops and the
 six compares one each, all mux-scan flops with reset, and the change adds
-1,121 cells in all.
+1,080 cells in all, as the frozen check counts them.
 
 Layout change
 ~~~~~~~~~~~~~

@@ -22,10 +22,12 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 009    b233d4a  release     +0.239    0         +0.076     146 tracks     0      680,182
 010    261a51e  sign-off    +0.445    0         +0.085     126 tracks     0      687,289
 011    534cbc0  release     +0.445    0         +0.085     126 tracks     0      687,289
+012    0ec9ae2  sign-off    +0.189    0         +0.063     n/a (3)        0      690,054
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
 (2) The global-route estimate of the placement stage.
+(3) The self-test change routes only its new and touched nets incrementally, on release 1.1's global route.
 
 Records:
 
@@ -46,3 +48,8 @@ Records:
   trials; pictures 010-layout.png and 010-congestion.png
 * 011-release-1.1.rst: release 1.1, make signoff --release and make handoff
   from a clean checkout
+* 012-release-1.2-eco.rst: the memory self-test as a change on release 1.1's
+  routed database, the recoverable area and each run of the change that
+  decided something; picture 012-layout.png (cells of the change in red)
+* 013-release-1.2.rst: release 1.2, make signoff --release from a clean
+  checkout, both configurations

@@ -14,3 +14,20 @@ tenino_dpd,setup_slack_ns,0.445332
 tenino_dpd,synth_cells,38320
 tenino_dpd,timed_endpoints,27920
 tenino_dpd,wire_length_um,3.1893e+06
+tenino_dpd-mbist,bench_fit_cycles,90433
+tenino_dpd-mbist,bench_latency_cycles,9
+tenino_dpd-mbist,bench_mbist_cycles,10248
+tenino_dpd-mbist,cell_area_um2,690054
+tenino_dpd-mbist,core_area_um2,2.20278e+06
+tenino_dpd-mbist,die_area_um2,2.28614e+06
+tenino_dpd-mbist,excepted_endpoints,9386
+tenino_dpd-mbist,exceptions,22
+tenino_dpd-mbist,hold_slack_ns,0.063209
+tenino_dpd-mbist,max_delays_ns,76.085
+tenino_dpd-mbist,multicycles,0
+tenino_dpd-mbist,period_ns,8.695
+tenino_dpd-mbist,power_mw,29.8364
+tenino_dpd-mbist,setup_slack_ns,0.189494
+tenino_dpd-mbist,synth_cells,38830
+tenino_dpd-mbist,timed_endpoints,29028
+tenino_dpd-mbist,wire_length_um,3.39492e+06

@@ -10,79 +10,114 @@ squares in indirect-learning form and refills the tables. Control and readback
 run over APB on their own clock. The block is hardened flat in IHP SG13G2 at
 115 MHz, with six SRAM macros.
 
-![layout of tenino_dpd](runs/layout.png)
+Release 1.2 adds a memory built-in self-test of the six SRAMs, started and
+read over APB, made as a change on release 1.1's routed database.
+
+![layout of tenino_dpd, release 1.2, cells of the self-test in red](runs/layout.png)
 
 ## Targets and results
 
-Every figure comes from the release run of commit 534cbc0
-(`runs/011-release-1.1.rst`): `make signoff SIGNOFF_ARGS=--release` in a clean
-checkout, which ended in SIGNOFF PASS and rebuilt the layout of record 010
-(`runs/010-release-1.1-layout.rst`, commit 261a51e) byte for byte, unless the
-row names another source. The full-width picture with the drive path's slices by stage
-and the units in colour is `runs/010-layout.png`, and the global-route
-congestion map `runs/010-congestion.png`.
+Every figure comes from the whole sign-off of the self-test change's layout,
+record 012 (`runs/012-release-1.2-eco.rst`), which ended in SIGNOFF PASS for
+tenino_dpd-mbist, unless the row names another source. The figures of the
+change are those of `signoff/tenino_dpd_mbist.toml`; run record 012
+(`runs/012-release-1.2-eco.rst`) tells how the change was built and what each
+of its runs decided.
 
-| target | required | measured | status |
+| target | required | measured (release 1.2) | status |
 | --- | --- | --- | --- |
-| clk_core, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 115 MHz (8.695 ns) | setup slack +0.445 ns | met |
-| hold at the slow and fast corners, 50 ps uncertainty | >= 0 | +0.085 ns | met |
+| clk_core, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 115 MHz (8.695 ns) | setup slack +0.189 ns | met |
+| hold at the slow and fast corners, 50 ps uncertainty | >= 0 | +0.063 ns | met |
 | pclk, asynchronous to clk_core | 50 MHz | met in the same run | met |
-| scan shift on both clocks | 25 MHz | setup +6.40 ns, hold +0.085 ns | met |
+| scan shift on both clocks | 25 MHz | met in the same run | met |
 | latency, input port register to output port register | <= 9 cycles, equal for every tap | 9 | met |
 | fit and refill at TAPS = 2 | <= 100,000 cycles | 90,433 | met |
+| memory self-test, START to DONE | <= 10,500 clk_core cycles | 10,248 (89.1 us) | met |
+| cells added by the change | <= 1,300 | 1,080 (655 ties removed, 2,358 resized, none moved) | met |
 | model bit-exact on the sustained workload | every output, coefficient, table and matrix word | workload run passes | met |
 | port budgets: drive in 3.9 ns, feedback 4.3 ns, drive out 3.5 ns, APB 10 ns | sign-off sdc and slack | pass | met |
-| outline | 4:1, long edges north and south, die at most 2,290,000 um2 | 3,024.00 x 756.00 um (4.00:1), 2,286,144 um2 | met |
-| utilization | 53% | 52.8% | met |
+| outline | 4:1, long edges north and south, die at most 2,290,000 um2 | 3,024.00 x 756.00 um (4.00:1), 2,286,144 um2, unchanged | met |
+| utilization | 53% | 52.94% (release 1.1: 52.81%) | met |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | met |
-| static IR drop | <= 3% on each rail | 0.063% (0.76 mV) with the chip's straps every 50 um, 0.073% (0.88 mV) with straps every 150 um (`make ir-sparse`) | met |
-| bit-slice placement after routing | <= 2 um from the scripted site | 0.00 um (`make routed-checks`) | met |
-| reset distribution | the bound of the specification, section Reset distribution | 6 cells in series (bound 6), insertion 1.35 to 1.85 ns at the slow corner (bound 2.05 ns) (`make routed-checks`) | met |
-| spare cells | the table of the specification, section Spare cells | 456 cells in 38 groups, inputs tied, outputs open, fixed (`make routed-checks`) | met |
-| setup on the kit's own Liberty at the hand-off read-back | +0.10 ns or better | +0.18 ns (`make handoff`) | met |
+| static IR drop | <= 3% on each rail | 0.062% (0.74 mV) with the chip's straps every 50 um | met |
+| bit-slice placement after routing | <= 2 um from the scripted site | 0.00 um (`make mbist-checks`) | met |
+| reset distribution | the bound of the specification, section Reset distribution | 6 cells in series (bound 6), insertion up to 1.99 ns at the slow corner (bound 2.05 ns) (`make mbist-checks`) | met |
+| spare cells | the table of the specification, section Spare cells | 456 cells in 38 groups, unchanged by the self-test (`make mbist-checks`) | met |
+| setup on the kit's own Liberty at the hand-off read-back | +0.10 ns or better | +0.10 ns (`make mbist-handoff`; release 1.1: +0.18 ns) | met |
+| frozen against release 1.1 | ports, pins, pin order, outline, placement | no cell moved, 655 freed ties removed, each named | met |
 | DRC and LVS | no marker | 0 DRC markers, LVS clean | met |
-| scan chains, resets | 8 chains, no unknown control output after reset | `make scan-shift`, `make reset-x` pass | met |
-| cell count | about 29,000 (estimate) | 36,804 logic cells, 47,039 placed | planned size corrected to the measured one |
+| scan chains, resets | 8 chains, no unknown control output after reset, self-test pins low | `make mbist-checks` (scan shift), `make reset-x-mbist` pass | met |
+| cell count | about 29,000 (estimate) | 36,804 logic cells in release 1.1, 47,477 instances with the self-test | planned size corrected to the measured one |
 
 ## What is closed and what is open
 
-The design is signed off and released as 1.1: the release run of commit
-534cbc0 gave SIGNOFF PASS with `--release` in both modes at the slow, typical
-and fast corners, with `signoff/pending` empty and `tb/` equal to the locked
-testbench, and the project's own checks (scan shift, reset, bit-slice,
-utilization, port-register clocks, reset trees, spare cells, floorplan and scan
-settings, hand-off read-back) pass on the same layout. The whole sign-off of
-record 010, which also ran the kit's extra DRC rules, gave SIGNOFF PASS as well.
+Release 1.2's layout passes the whole sign-off (record 012); the release run
+from a clean checkout is recorded in `runs/013-release-1.2.rst` once it ends. It
+must give SIGNOFF PASS with `--release` for release 1.1's configuration and for
+the self-test's, in both modes at the slow, typical and fast corners, with
+`signoff/pending` empty and `rtl/`, `constraints/` and `tb/` equal to the
+locked release 1.1. The project's own checks (scan shift through every chain,
+four-state reset with the self-test's pins, bit-slice, utilization,
+port-register clocks, reset trees, spare cells, floorplan and scan settings,
+hand-off read-back on the kit's Liberty) pass on the change's layout.
 
 Still listed:
 
-* The design holds 36,804 logic cells at TAPS = 2, 26% over the first estimate
-  of about 29,000. The specification (doc/plan.rst, Size) gives the measured
-  size and its reason: only TAPS = 2 gives the six macros and a memory tap
-  (`runs/001-trial-taps.rst`).
-* Three mutants survive (27 of 30 caught, the bar is 85%); the reasons are in
-  `runs/006-signoff-53.rst`.
-* The equivalence of the final netlist with the RTL rests partly on random
-  simulation: 533 of 14,978 compare points in the interpolation registers were
-  not proved, and passed 20,000 random cycles.
-* The kit's density rules were not run, because the block carries no metal
-  fill; fill is left to the chip (`doc/integration.rst`).
-* The fit engine's logic still gathers in the middle of the block under the
-  matrix SRAM, and the west third stays sparse. Three north-row orders by data
-  flow and lower placement densities each lengthened the wire and none lowered
-  the congestion consistently (`runs/010-release-1.1-layout.rst`).
-* rst_core_n reaches its synchronizer through eight repair buffers (1.25 ns at
-  the slow corner), which the shift-mode bound allows for; the reset trees set
-  no lower bound on insertion, and removal is left to sign-off (+0.33 ns).
-* The spare flops are on no scan chain, and the spare groups serve control
-  fixes rather than changes to every bit of a word.
+* The clock tree's spread of insertion delay at the slow corner widened from
+  1.09 to 1.41 ns (release 1.1) to 1.06 to 1.49 ns. The controller's gate sits
+  on the tree's root behind a delay cell and lands inside release 1.1's spread,
+  but routing the root net and the leaves that took A_BIST_CLK and the compare
+  flops again moved release 1.1's own sinks by up to 0.08 ns. Sign-off's skew
+  and clock checks pass (`runs/012-release-1.2-eco.rst`).
+* Setup on the kit's Liberty at the hand-off read-back is +0.10 ns, the
+  margin's own value, and the table compare's setup keeps 0.11 ns on it.
+* Three mutants of the patched RTL survive (the bar is 26 of 30): the matrix
+  wrapper's read enable, and two in the fit engine that release 1.1 also left.
+  The self-test's clock-enable mutant is caught by the fault bench, which does
+  not count at a release.
+* The fault-injection bench reaches inside the design through probes bound to
+  the kit's cells, so it runs as an extra bench: it counts for coverage and
+  mutants but not at a release, and gate-level simulation does not run it.
+* The hand-off constraints are written from constraints/func.sdc alone and
+  leave out the A_BIST_EN data checks, which sign-off of the block judges.
+* 533 of 15,174 rtl compare points rest on 20,000 random cycles.
+* The kit's density rules are not run (no metal fill), the fit engine still
+  gathers in the middle of the block, rst_core_n reaches its synchronizer
+  through eight repair buffers, and the spare flops are on no scan chain, as
+  in release 1.1.
+* CAP_GOOD survives a self-test although the capture buffers then hold zeros,
+  so software must capture again before FIT (doc/interface.rst).
 
 tenino_dpd is one flat block, so flat timing across a hierarchy has nothing to
 judge.
 
-RTL freeze: the RTL in `rtl/` is frozen at commit ebc7c98, and the testbench in
-`tb/` is locked as released. Later RTL changes need a reason from a report, a
-review or a failing test, named in the commit.
+RTL freeze: release 1.1's `rtl/`, `constraints/` and `tb/` are locked. Release
+1.2's changes are the patches and new files in `eco/mbist/`, which make applies
+to copies under `build/mbist/`.
+
+## Release 1.2
+
+Release 1.2 is the commit that record 013 names. `make signoff SIGNOFF_ARGS=--release`
+in a clean checkout rebuilds release 1.1's database with release 1.1's scripts,
+then builds the self-test change on it in `build/mbist/layout/`, runs both
+sign-off configurations and the project's checks on both layouts, and
+`make mbist-handoff` writes release 1.2's views to
+`build/mbist/layout/handoff/` (the same files as listed for release 1.1
+below).
+
+| change | gain |
+| --- | --- |
+| memory self-test: March C- with checkerboard and solid backgrounds over all six SRAMs at once through their BIST ports, MBIST_CONTROL, MBIST_STATUS and MBIST_FAILURE over APB | production test of every memory in 10,248 cycles, with the first failure's memory, address, element and background |
+| RTL and testbench as patches on release 1.1, the new modules synthesized alone and placed by a script on the routed database | release 1.1 still rebuilds byte for byte, and the change keeps every existing cell in place |
+| BIST ties freed and 6,506 um2 recovered by downsizing at the kit's +0.10 ns margin (11,420 um2 was recoverable) | utilization 52.94%, under the floorplan's 53% |
+
+How the older releases are rebuilt: release 1.1 is the commit 534cbc0, and
+release 1.0 the commit b233d4a; in a clean checkout of either (for example
+`git worktree add ../tenino-dpd-1.1 534cbc0`), `make signoff
+SIGNOFF_ARGS=--release` and `make handoff` rebuild it, as
+`runs/011-release-1.1.rst` and `runs/009-release-1.0.rst` record. In this
+commit, `make signoff` also rebuilds release 1.1's database first, in
+`build/tenino_dpd/`, from the same scripts.
 
 ## Release 1.1
 
@@ -126,16 +161,16 @@ the rebuild of its release run after release 1.1 gave SIGNOFF PASS again
 
 ## Layout
 
-| item | value (run 010) |
-| --- | --- |
-| die | 3,024.00 x 756.00 um |
-| core | 3,003.84 x 733.32 um |
-| standard-cell area | 687,289 um2, 5,240 um2 of it spare cells |
-| macro area | 476,010 um2 (three 512x32, two 256x64, one 64x64) |
-| placed cells | 47,039 |
-| wire length | 3.18 m |
-| power at the workload | 29.7 mW |
-| grid | Metal1 rails, Metal5 straps 2 um every 75.6 um, TopMetal1 straps 2.2 um every 75.6 um |
+| item | release 1.1 (run 010) | release 1.2 (run 012) |
+| --- | --- | --- |
+| die | 3,024.00 x 756.00 um | unchanged |
+| core | 3,003.84 x 733.32 um | unchanged |
+| standard-cell area | 687,289 um2 | 690,054 um2 |
+| macro area | 476,010 um2 (three 512x32, two 256x64, one 64x64) | unchanged |
+| instances (without fill) | 47,045 | 47,477 |
+| wire length | 3.19 m | 3.39 m |
+| power at the workload | 29.7 mW | 29.8 mW |
+| grid | Metal1 rails, Metal5 straps 2 um every 75.6 um, TopMetal1 straps 2.2 um every 75.6 um | unchanged |
 
 ## Building and testing
 
@@ -143,11 +178,17 @@ The test command is `make ci`. It runs the model tests, the sign-off checks
 lock, design, bench, coverage and mutants, the four-state reset check, the flow
 through placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design and the floorplan and scan checks with
-their failing cases.
+their failing cases, and then for the self-test the sign-off checks lock,
+design, bench and mutants of `signoff/tenino_dpd_mbist.toml` on the patched
+copy and its four-state reset check with its failing case.
 
 `make signoff` builds every stage from a clean checkout to GDS, with the routed
 repair stage (eco) after routing, which also places the spare cells, and runs the whole sign-off and the project's
-own layout checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
+own layout checks, and then does the same for the self-test change
+(`make mbist-signoff`: `mbist-eco`, `mbist-final`, `mbist-gds`,
+`mbist-picture`, `mbist-frozen`, `mbist-checks`, `mbist-handoff`,
+`reset-x-mbist`); `make mbist-recoverable` measures the area that release
+1.1 can give back at the kit's margin; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
 `SIGNOFF_ARGS=--release` judges the release bars. `make ir-sparse` judges the
 static drop with the chip's straps every 150 um. `make handoff` writes the
 views for the chip's top level (doc/integration.rst), `make handoff-cases`
