@@ -23,6 +23,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 010    261a51e  sign-off    +0.445    0         +0.085     126 tracks     0      687,289
 011    534cbc0  release     +0.445    0         +0.085     126 tracks     0      687,289
 012    0ec9ae2  sign-off    +0.189    0         +0.063     n/a (3)        0      690,054
+013    b43522b  release     +0.189    0         +0.063     n/a (3)        0      690,054
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -52,4 +53,5 @@ Records:
   routed database, the recoverable area and each run of the change that
   decided something; picture 012-layout.png (cells of the change in red)
 * 013-release-1.2.rst: release 1.2, make signoff --release from a clean
-  checkout, both configurations
+  checkout: release 1.1 passes, the self-test configuration fails (synthesis
+  prerequisite, mutants at a release)

@@ -51,15 +51,26 @@ of its runs decided.
 
 ## What is closed and what is open
 
-Release 1.2's layout passes the whole sign-off (record 012); the release run
-from a clean checkout is recorded in `runs/013-release-1.2.rst` once it ends. It
-must give SIGNOFF PASS with `--release` for release 1.1's configuration and for
-the self-test's, in both modes at the slow, typical and fast corners, with
-`signoff/pending` empty and `rtl/`, `constraints/` and `tb/` equal to the
-locked release 1.1. The project's own checks (scan shift through every chain,
-four-state reset with the self-test's pins, bit-slice, utilization,
-port-register clocks, reset trees, spare cells, floorplan and scan settings,
-hand-off read-back on the kit's Liberty) pass on the change's layout.
+Release 1.2 is not signed off at a release. Its layout passes the whole
+sign-off without `--release` (record 012, SIGNOFF PASS for tenino_dpd-mbist),
+and the project's own checks (scan shift through every chain, four-state reset
+with the self-test's pins, bit-slice, utilization, port-register clocks, reset
+trees, spare cells, floorplan and scan settings, hand-off read-back on the
+kit's Liberty) pass on it. The release run from a clean checkout of commit
+b43522b (`runs/013-release-1.2.rst`) gave SIGNOFF PASS for release 1.1's
+configuration and rebuilt the change's layout with the same figures, but
+SIGNOFF FAIL for tenino_dpd-mbist:
+
+* size, equiv, gatesim and record found no synthesis of the patched RTL,
+  because `make mbist-signoff` did not build it. The prerequisite is added
+  since; the release run was not repeated.
+* mutants: at a release only the main bench counts, and it caught 25 of 30
+  (bar 26). The survivor is `~|odd_bits` stuck at 0 in the matrix's compare,
+  which the fault bench catches outside a release; why the main bench's healthy
+  test does not fail on it is open.
+
+`rtl/`, `constraints/` and `tb/` equal the locked release 1.1, and
+`signoff/pending` is empty.
 
 Still listed:
 
@@ -97,7 +108,7 @@ to copies under `build/mbist/`.
 
 ## Release 1.2
 
-Release 1.2 is the commit that record 013 names. `make signoff SIGNOFF_ARGS=--release`
+Release 1.2's candidate is commit b43522b (record 013). `make signoff SIGNOFF_ARGS=--release`
 in a clean checkout rebuilds release 1.1's database with release 1.1's scripts,
 then builds the self-test change on it in `build/mbist/layout/`, runs both
 sign-off configurations and the project's checks on both layouts, and
