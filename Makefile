@@ -135,3 +135,4 @@ $(BUILD_DIR)/power_peak.rpt: $(BUILD_DIR)/5_final.odb $(FLOW_DIR)/power_peak.tcl
 
 include pictures.mk
 include eco/mbist/mbist.mk
+include tools/sim_mbist.mk

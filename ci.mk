@@ -20,6 +20,8 @@ ci:
 	signoff run signoff/tenino_dpd_mbist.toml --only lock,design,bench,mutants
 	$(MAKE) reset-x-mbist
 	$(MAKE) reset-x-mbist-cases
+	$(MAKE) mbist-faults
+	$(MAKE) mbist-faults-cases
 
 # floorplan and scan targets that sign-off does not measure
 checks: $(PLACED)

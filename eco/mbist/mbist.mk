@@ -106,30 +106,6 @@ mbist-frozen: signoff/tenino_dpd_mbist.frozen.toml
 signoff/tenino_dpd_mbist.frozen.toml: $(MBIST_LAYOUT)/mbist_eco.odb flow/scripts/frozen_except.py
 	python3 flow/scripts/frozen_except.py $(MBIST_LAYOUT)/removed.txt $@
 
-# outputs and self-test pins known from an unknown start through both resets, on the patched rtl
-RESET_X_MBIST_DIR = $(CHECK_DIR)/reset_x_mbist
-RESET_X_MBIST_CASES = $(wildcard tests/cases/reset_x_mbist/*.patch)
-
-.PHONY: reset-x-mbist reset-x-mbist-cases
-
-reset-x-mbist: $(MBIST_SOURCES)
-	mkdir -p $(RESET_X_MBIST_DIR)
-	$(MODEL_SIM) --top reset_x_mbist_tb checks/reset_x_mbist.sv $(MBIST_RTL_FILES) > $(RESET_X_MBIST_DIR)/sim.log 2>&1; \
-		status=$$?; $(call sim_result,$(RESET_X_MBIST_DIR)/sim.log,reset-x-mbist)
-
-# each patch takes one reset out of a copy of the patched rtl
-reset-x-mbist-cases: $(MBIST_SOURCES)
-	@test -n "$(RESET_X_MBIST_CASES)" || { echo "FAIL reset-x-mbist-cases: no case"; exit 1; }
-	@failures=0; \
-	for case in $(RESET_X_MBIST_CASES); do \
-		dir=$(RESET_X_MBIST_DIR)/$$(basename $$case .patch); \
-		rm -rf $$dir; mkdir -p $$dir; \
-		cp --parents $(MBIST_RTL_FILES) $$dir && patch -s -d $$dir -p1 < $$case || exit 1; \
-		$(MODEL_SIM) --top reset_x_mbist_tb checks/reset_x_mbist.sv $(addprefix $$dir/,$(MBIST_RTL_FILES)) > $$dir/sim.log 2>&1; \
-		status=$$?; $(call case_result,$$dir/sim.log,reset-x-mbist); \
-	done; \
-	exit $$((failures > 0))
-
 # the project's own checks on the layout change: floorplan and scan settings, routed targets, scan shift through every chain, hand-off
 .PHONY: mbist-checks mbist-handoff mbist-signoff
 
@@ -146,7 +122,7 @@ mbist-handoff: $(MBIST_FINAL)
 	$(MAKE) BUILD_DIR=$(MBIST_LAYOUT) $(MBIST_AS_BUILT) -o $(MBIST_LAYOUT)/5_final.def handoff
 
 # release 1.2's sign-off, after release 1.1's, with the same arguments
-mbist-signoff: $(MBIST_FINAL) $(MBIST_SYNTH)/tenino_dpd.v mbist-picture mbist-frozen mbist-checks mbist-handoff reset-x-mbist reset-x-mbist-cases
+mbist-signoff: $(MBIST_FINAL) $(MBIST_SYNTH)/tenino_dpd.v mbist-picture mbist-frozen mbist-checks mbist-handoff reset-x-mbist reset-x-mbist-cases mbist-faults mbist-faults-cases
 	signoff run signoff/tenino_dpd_mbist.toml $(SIGNOFF_ARGS)
 
 # picture of the change's cells on release 1.1's layout
