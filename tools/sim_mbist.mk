@@ -52,7 +52,7 @@ mbist-faults: $(MBIST_SOURCES)
 	done; \
 	test $$failures -eq 0 && echo "PASS mbist-faults: $(words $(MBIST_MEMORIES)) memories"
 
-# each patch breaks the compare in a copy of the patched rtl, and every memory's run must then fail
+# each patch breaks a copy of the patched rtl where only the fault bench can see it, and every memory's run must then fail
 mbist-faults-cases: $(MBIST_SOURCES)
 	@test -n "$(MBIST_FAULTS_CASES)" || { echo "FAIL mbist-faults-cases: no case"; exit 1; }
 	@failures=0; \
