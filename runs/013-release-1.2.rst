@@ -30,3 +30,9 @@ Causes
 Both stay open. Release 1.2 is therefore not signed off at a release, though
 the whole sign-off of the same layout without ``--release`` passed (record
 012), and CI passed on commit b43522b in 7 minutes 12 seconds.
+
+Later finding (record 014): two survivors of the main bench, not one, are
+caught only by the fault bench at this draw, the matrix compare's
+``'~|odd_bits'`` mutant and ``sel_status`` stuck at 1 in the self-test's clock
+gate enable; neither shows at the ports on the kit's fault-free models, so no
+test of the main bench can catch them.

@@ -24,6 +24,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 011    534cbc0  release     +0.445    0         +0.085     126 tracks     0      687,289
 012    0ec9ae2  sign-off    +0.189    0         +0.063     n/a (3)        0      690,054
 013    b43522b  release     +0.189    0         +0.063     n/a (3)        0      690,054
+014    4804197  release     +0.189    0         +0.063     n/a (3)        0      690,054
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -55,3 +56,7 @@ Records:
 * 013-release-1.2.rst: release 1.2, make signoff --release from a clean
   checkout: release 1.1 passes, the self-test configuration fails (synthesis
   prerequisite, mutants at a release)
+* 014-release-1.2.rst: release 1.2 again, make signoff --release from a clean
+  checkout of 4804197: release 1.1 passes, the self-test configuration passes
+  30 checks and fails mutants at a release, an open tool row of
+  signoff/pending

@@ -19,7 +19,8 @@ read over APB, made as a change on release 1.1's routed database.
 
 Every figure comes from the whole sign-off of the self-test change's layout,
 record 012 (`runs/012-release-1.2-eco.rst`), which ended in SIGNOFF PASS for
-tenino_dpd-mbist, unless the row names another source. The figures of the
+tenino_dpd-mbist, unless the row names another source; the release run of
+record 014 rebuilt that layout with the same figures. The figures of the
 change are those of `signoff/tenino_dpd_mbist.toml`; run record 012
 (`runs/012-release-1.2-eco.rst`) tells how the change was built and what each
 of its runs decided.
@@ -46,31 +47,44 @@ of its runs decided.
 | setup on the kit's own Liberty at the hand-off read-back | +0.10 ns or better | +0.10 ns (`make mbist-handoff`; release 1.1: +0.18 ns) | met |
 | frozen against release 1.1 | ports, pins, pin order, outline, placement | no cell moved, 655 freed ties removed, each named | met |
 | DRC and LVS | no marker | 0 DRC markers, LVS clean | met |
+| mutants of the patched RTL at a release | 26 of 30 by the design's own bench | 25 of 30 (27 with the fault bench; record 014) | open: `tool:` row in `signoff/pending` |
 | scan chains, resets | 8 chains, no unknown control output after reset, self-test pins low | `make mbist-checks` (scan shift), `make reset-x-mbist` pass | met |
 | cell count | about 29,000 (estimate) | 36,804 logic cells in release 1.1, 47,477 instances with the self-test | planned size corrected to the measured one |
 
 ## What is closed and what is open
 
-Release 1.2 is not signed off at a release. Its layout passes the whole
-sign-off without `--release` (record 012, SIGNOFF PASS for tenino_dpd-mbist),
-and the project's own checks (scan shift through every chain, four-state reset
-with the self-test's pins, bit-slice, utilization, port-register clocks, reset
-trees, spare cells, floorplan and scan settings, hand-off read-back on the
-kit's Liberty) pass on it. The release run from a clean checkout of commit
-b43522b (`runs/013-release-1.2.rst`) gave SIGNOFF PASS for release 1.1's
-configuration and rebuilt the change's layout with the same figures, but
-SIGNOFF FAIL for tenino_dpd-mbist:
+Release 1.2 is not signed off at a release. The release run from a clean
+checkout of commit 4804197 (`runs/014-release-1.2.rst`) gave SIGNOFF PASS for
+release 1.1's configuration and SIGNOFF FAIL for tenino_dpd-mbist, whose 30
+other checks passed; the only failing check is mutants, which stands open in
+`signoff/pending` as a `tool:` row:
 
-* size, equiv, gatesim and record found no synthesis of the patched RTL,
-  because `make mbist-signoff` did not build it. The prerequisite is added
-  since; the release run was not repeated.
-* mutants: at a release only the main bench counts, and it caught 25 of 30
-  (bar 26). The survivor is `~|odd_bits` stuck at 0 in the matrix's compare,
-  which the fault bench catches outside a release; why the main bench's healthy
-  test does not fail on it is open.
+* At a release, sign-off counts mutants with the design's own bench alone, and
+  its design check keeps that bench from reaching inside dut. That bench
+  catches 25 of 30 (bar 26). Two of its survivors show nothing at the ports on
+  the kit's fault-free models: `'~|odd_bits'` stuck at 0 in the matrix's
+  compare passes a one on an odd bit only where a faulty memory gives one, and
+  `sel_status` stuck at 1 in the self-test's clock-gate enable only opens the
+  gate on every register access. No test of the main bench can catch them.
+* The fault bench, which writes faults into the kit model's array and watches
+  the gate through probes bound to the kit's cells, catches both; with it,
+  mutants passes outside a release (27 of 30, CI). It stands in at a release as
+  the project's own check: `make mbist-faults` runs it on each memory, and
+  `make mbist-faults-cases` sees every run fail on a copy with the compare
+  blind to odd ones and on one with the gate opened on every access.
+
+The same layout passes the whole sign-off without `--release` (record 012,
+SIGNOFF PASS for tenino_dpd-mbist, the kit's extra DRC rules included), and the
+project's own checks (scan shift through every chain, four-state reset with
+the self-test's pins, the fault bench, bit-slice, utilization, port-register
+clocks, reset trees, spare cells, floorplan and scan settings, hand-off
+read-back on the kit's Liberty) pass on it in the release run. The release run
+of commit b43522b (`runs/013-release-1.2.rst`) had also failed size, equiv,
+gatesim and record, because `make mbist-signoff` did not build the synthesis
+of the patched RTL; that is mended.
 
 `rtl/`, `constraints/` and `tb/` equal the locked release 1.1, and
-`signoff/pending` is empty.
+`signoff/pending` holds the one row above.
 
 Still listed:
 
@@ -82,10 +96,10 @@ Still listed:
   and clock checks pass (`runs/012-release-1.2-eco.rst`).
 * Setup on the kit's Liberty at the hand-off read-back is +0.10 ns, the
   margin's own value, and the table compare's setup keeps 0.11 ns on it.
-* Three mutants of the patched RTL survive (the bar is 26 of 30): the matrix
-  wrapper's read enable, and two in the fit engine that release 1.1 also left.
-  The self-test's clock-enable mutant is caught by the fault bench, which does
-  not count at a release.
+* Three mutants of the patched RTL survive both benches: the matrix wrapper's
+  read enable high during writes, and two in the fit engine that release 1.1
+  also left (record 006 gives why no input reaches them). At a release, the
+  two that only the fault bench catches survive as well (above).
 * The fault-injection bench reaches inside the design through probes bound to
   the kit's cells, so it runs as an extra bench: it counts for coverage and
   mutants but not at a release, and gate-level simulation does not run it.
@@ -108,7 +122,7 @@ to copies under `build/mbist/`.
 
 ## Release 1.2
 
-Release 1.2's candidate is commit b43522b (record 013). `make signoff SIGNOFF_ARGS=--release`
+Release 1.2's candidate is commit 4804197 (record 014). `make signoff SIGNOFF_ARGS=--release`
 in a clean checkout rebuilds release 1.1's database with release 1.1's scripts,
 then builds the self-test change on it in `build/mbist/layout/`, runs both
 sign-off configurations and the project's checks on both layouts, and
@@ -191,14 +205,15 @@ through placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design and the floorplan and scan checks with
 their failing cases, and then for the self-test the sign-off checks lock,
 design, bench and mutants of `signoff/tenino_dpd_mbist.toml` on the patched
-copy and its four-state reset check with its failing case.
+copy, its four-state reset check and the fault bench on each memory, each with
+its failing cases.
 
 `make signoff` builds every stage from a clean checkout to GDS, with the routed
 repair stage (eco) after routing, which also places the spare cells, and runs the whole sign-off and the project's
 own layout checks, and then does the same for the self-test change
 (`make mbist-signoff`: `mbist-eco`, `mbist-final`, `mbist-gds`,
 `mbist-picture`, `mbist-frozen`, `mbist-checks`, `mbist-handoff`,
-`reset-x-mbist`); `make mbist-recoverable` measures the area that release
+`reset-x-mbist` and `mbist-faults`, each with its failing cases); `make mbist-recoverable` measures the area that release
 1.1 can give back at the kit's margin; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
 `SIGNOFF_ARGS=--release` judges the release bars. `make ir-sparse` judges the
 static drop with the chip's straps every 150 um. `make handoff` writes the
