@@ -211,7 +211,10 @@ M1, the worst setup into a compare flop +0.11 ns (tables, at the pins),
 +1.59 ns (buffers) and +2.79 ns (matrix) on the kit's Liberty, and the
 read-back +0.10 ns. M2, the data checks of A_BIST_EN +0.79 ns (setup, slow)
 and +0.41 ns (hold, fast), and the drive path bit-exact through the switch in
-the bench's drive_flow run. M3, utilization 52.94%, the frozen check passing
+the bench's drive_flow run. Sign-off's timer takes those checks on the intended
+edges by itself; the multicycle paths in the constraints act only in the
+router's timer, which without them checks setup against the rising edge before
+the launch (run record 015). M3, utilization 52.94%, the frozen check passing
 with the 655 freed ties as its only exceptions, and no buffer removed. M4, the
 four macro leaves that held eight pins each gave one flop to a neighbouring
 leaf, and the fanout check passes. M5, the scan check finds eight chains, each

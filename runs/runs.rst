@@ -60,3 +60,6 @@ Records:
   checkout of 4804197: release 1.1 passes, the self-test configuration passes
   30 checks and fails mutants at a release, an open tool row of
   signoff/pending
+* 015-bist-enable-constraints.rst: the A_BIST_EN data checks in the hand-off
+  constraints, not taken: sign-off's timer and the router's read them
+  differently

@@ -105,6 +105,9 @@ Still listed:
   mutants but not at a release, and gate-level simulation does not run it.
 * The hand-off constraints are written from constraints/func.sdc alone and
   leave out the A_BIST_EN data checks, which sign-off of the block judges.
+  Sign-off's timer and the router's read them differently (the router's needs
+  multicycle paths that sign-off's rejects, and without them reports -7.12 ns),
+  so no form of them reads back cleanly in both (`runs/015-bist-enable-constraints.rst`).
 * 533 of 15,174 rtl compare points rest on 20,000 random cycles.
 * The kit's density rules are not run (no metal fill), the fit engine still
   gathers in the middle of the block, rst_core_n reaches its synchronizer
