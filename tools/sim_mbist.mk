@@ -35,22 +35,33 @@ MBIST_MEMORIES = 0 1 2 3 4 5
 # a run passes when its last line is BENCH PASS and no line reports a failure
 bench_passed = test "$$(tail -n 1 $(1))" = "BENCH PASS" && ! grep -q -E '^BENCH (FAIL|ERROR)' $(1)
 
-.PHONY: mbist-faults mbist-faults-cases
+.PHONY: mbist-faults mbist-faults-cases mbist-faults-netlist
 
-mbist-faults: $(MBIST_SOURCES)
-	@mkdir -p $(MBIST_FAULTS_DIR)
+# the runs of one design, its files in $(1), logs under $(2), reported as $(3)
+define fault_runs
+	@mkdir -p $(2)
 	@failures=0; \
 	for memory in $(MBIST_MEMORIES); do \
-		log=$(MBIST_FAULTS_DIR)/memory_$$memory.log; \
-		$(MODEL_SIM) --top tenino_dpd_mbist_tb $(MBIST_FAULT_BENCH) $(MBIST_RTL_FILES) +memory=$$memory +period_ns=8.695 > $$log 2>&1; \
+		log=$(2)/memory_$$memory.log; \
+		$(MODEL_SIM) --top tenino_dpd_mbist_tb $(MBIST_FAULT_BENCH) $(1) +memory=$$memory +period_ns=8.695 > $$log 2>&1; \
 		status=$$?; \
 		if [ $$status -eq 0 ] && $(call bench_passed,$$log); then \
-			echo "pass mbist-faults: memory $$memory, $$(grep -c '^memory ' $$log) self-tests"; \
+			echo "pass $(3): memory $$memory, $$(grep -c '^memory ' $$log) self-tests"; \
 		else \
-			echo "FAIL mbist-faults: memory $$memory, the simulator gave $$status: $$(tail -n 1 $$log)"; failures=$$((failures + 1)); \
+			echo "FAIL $(3): memory $$memory, the simulator gave $$status: $$(tail -n 1 $$log)"; failures=$$((failures + 1)); \
 		fi; \
 	done; \
-	test $$failures -eq 0 && echo "PASS mbist-faults: $(words $(MBIST_MEMORIES)) memories"
+	test $$failures -eq 0 && echo "PASS $(3): $(words $(MBIST_MEMORIES)) memories"
+endef
+
+mbist-faults: $(MBIST_SOURCES)
+	$(call fault_runs,$(MBIST_RTL_FILES),$(MBIST_FAULTS_DIR),mbist-faults)
+
+# the same runs on the synthesized netlist and on the change's final netlist, which sign-off's gate-level runs leave out
+# (its package comes from the rtl, since the bench imports it)
+mbist-faults-netlist: $(MBIST_SOURCES) $(MBIST_SYNTH)/tenino_dpd.v $(MBIST_LAYOUT)/5_final.v
+	$(call fault_runs,$(MBIST_DIR)/rtl/tenino_dpd_pkg.sv $(MBIST_SYNTH)/tenino_dpd.v,$(MBIST_FAULTS_DIR)/synth,mbist-faults-netlist synth)
+	$(call fault_runs,$(MBIST_DIR)/rtl/tenino_dpd_pkg.sv $(MBIST_LAYOUT)/5_final.v,$(MBIST_FAULTS_DIR)/final,mbist-faults-netlist final)
 
 # each patch breaks a copy of the patched rtl where only the fault bench can see it, and every memory's run must then fail
 mbist-faults-cases: $(MBIST_SOURCES)
