@@ -122,7 +122,7 @@ mbist-handoff: $(MBIST_FINAL)
 	$(MAKE) BUILD_DIR=$(MBIST_LAYOUT) $(MBIST_AS_BUILT) -o $(MBIST_LAYOUT)/5_final.def handoff
 
 # release 1.2's sign-off, after release 1.1's, with the same arguments
-mbist-signoff: $(MBIST_FINAL) $(MBIST_SYNTH)/tenino_dpd.v mbist-picture mbist-frozen mbist-checks mbist-handoff reset-x-mbist reset-x-mbist-cases mbist-faults mbist-faults-cases
+mbist-signoff: $(MBIST_FINAL) $(MBIST_SYNTH)/tenino_dpd.v mbist-picture mbist-frozen mbist-checks mbist-handoff reset-x-mbist reset-x-mbist-cases mbist-faults mbist-faults-cases mbist-faults-netlist
 	signoff run signoff/tenino_dpd_mbist.toml $(SIGNOFF_ARGS)
 
 # picture of the change's cells on release 1.1's layout
