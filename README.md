@@ -102,7 +102,9 @@ Still listed:
   two that only the fault bench catches survive as well (above).
 * The fault-injection bench reaches inside the design through probes bound to
   the kit's cells, so it runs as an extra bench: it counts for coverage and
-  mutants but not at a release, and gate-level simulation does not run it.
+  mutants but not at a release, and sign-off's gate-level simulation does not
+  run it. `make mbist-faults-netlist` runs it on the synthesized and on the
+  final netlist, from one start and not from sign-off's four.
 * The hand-off constraints are written from constraints/func.sdc alone and
   leave out the A_BIST_EN data checks, which sign-off of the block judges.
   Sign-off's timer and the router's read them differently (the router's needs
@@ -216,7 +218,8 @@ repair stage (eco) after routing, which also places the spare cells, and runs th
 own layout checks, and then does the same for the self-test change
 (`make mbist-signoff`: `mbist-eco`, `mbist-final`, `mbist-gds`,
 `mbist-picture`, `mbist-frozen`, `mbist-checks`, `mbist-handoff`,
-`reset-x-mbist` and `mbist-faults`, each with its failing cases); `make mbist-recoverable` measures the area that release
+`reset-x-mbist` and `mbist-faults`, each with its failing cases, and
+`mbist-faults-netlist`); `make mbist-recoverable` measures the area that release
 1.1 can give back at the kit's margin; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
 `SIGNOFF_ARGS=--release` judges the release bars. `make ir-sparse` judges the
 static drop with the chip's straps every 150 um. `make handoff` writes the
