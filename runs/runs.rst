@@ -25,6 +25,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 012    0ec9ae2  sign-off    +0.189    0         +0.063     n/a (3)        0      690,054
 013    b43522b  release     +0.189    0         +0.063     n/a (3)        0      690,054
 014    4804197  release     +0.189    0         +0.063     n/a (3)        0      690,054
+016    8deb842  release     +0.189    0         +0.063     n/a (3)        0      690,054
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -63,3 +64,6 @@ Records:
 * 015-bist-enable-constraints.rst: the A_BIST_EN data checks in the hand-off
   constraints, not taken: sign-off's timer and the router's read them
   differently
+* 016-release-1.2.rst: release 1.2 at its final candidate 8deb842, make signoff
+  --release from a clean checkout: the verdicts of record 014, with the fault
+  bench run on both netlists of the change

@@ -20,7 +20,7 @@ read over APB, made as a change on release 1.1's routed database.
 Every figure comes from the whole sign-off of the self-test change's layout,
 record 012 (`runs/012-release-1.2-eco.rst`), which ended in SIGNOFF PASS for
 tenino_dpd-mbist, unless the row names another source; the release run of
-record 014 rebuilt that layout with the same figures. The figures of the
+records 014 and 016 rebuilt that layout with the same figures. The figures of the
 change are those of `signoff/tenino_dpd_mbist.toml`; run record 012
 (`runs/012-release-1.2-eco.rst`) tells how the change was built and what each
 of its runs decided.
@@ -47,14 +47,15 @@ of its runs decided.
 | setup on the kit's own Liberty at the hand-off read-back | +0.10 ns or better | +0.10 ns (`make mbist-handoff`; release 1.1: +0.18 ns) | met |
 | frozen against release 1.1 | ports, pins, pin order, outline, placement | no cell moved, 655 freed ties removed, each named | met |
 | DRC and LVS | no marker | 0 DRC markers, LVS clean | met |
-| mutants of the patched RTL at a release | 26 of 30 by the design's own bench | 25 of 30 (27 with the fault bench; record 014) | open: `tool:` row in `signoff/pending` |
+| mutants of the patched RTL at a release | 26 of 30 by the design's own bench | 25 of 30 (27 with the fault bench; records 014 and 016) | open: `tool:` row in `signoff/pending` |
 | scan chains, resets | 8 chains, no unknown control output after reset, self-test pins low | `make mbist-checks` (scan shift), `make reset-x-mbist` pass | met |
 | cell count | about 29,000 (estimate) | 36,804 logic cells in release 1.1, 47,477 instances with the self-test | planned size corrected to the measured one |
 
 ## What is closed and what is open
 
 Release 1.2 is not signed off at a release. The release run from a clean
-checkout of commit 4804197 (`runs/014-release-1.2.rst`) gave SIGNOFF PASS for
+checkout of commit 8deb842 (`runs/016-release-1.2.rst`, the same verdicts as
+`runs/014-release-1.2.rst` at commit 4804197) gave SIGNOFF PASS for
 release 1.1's configuration and SIGNOFF FAIL for tenino_dpd-mbist, whose 30
 other checks passed; the only failing check is mutants, which stands open in
 `signoff/pending` as a `tool:` row:
@@ -127,7 +128,7 @@ to copies under `build/mbist/`.
 
 ## Release 1.2
 
-Release 1.2's candidate is commit 4804197 (record 014). `make signoff SIGNOFF_ARGS=--release`
+Release 1.2's candidate is commit 8deb842 (record 016). `make signoff SIGNOFF_ARGS=--release`
 in a clean checkout rebuilds release 1.1's database with release 1.1's scripts,
 then builds the self-test change on it in `build/mbist/layout/`, runs both
 sign-off configurations and the project's checks on both layouts, and
