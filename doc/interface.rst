@@ -4,6 +4,9 @@ tenino_dpd interface
 This is what the block shows at its ports and registers. The number formats and
 the arithmetic are those of the specification.
 
+The text describes release 1.3. Where release 1.2 or 1.1 behaves otherwise, the
+release is named.
+
 Ports
 -----
 
@@ -104,7 +107,8 @@ bit    name         meaning
 =====  ===========  ==========================================================
 0      ARMED        armed, waiting for the pulse gate
 1      CAPTURING    a capture window is open
-2      CAP_GOOD     a good capture is held; cleared by ARM
+2      CAP_GOOD     a good capture is held; cleared by ARM and by an accepted
+                    self-test START (release 1.3)
 3      CAP_SHORT    the gate was low inside the drive window; cleared by ARM
 4      CAP_FB_GAP   fb_valid was low inside the feedback window; cleared by ARM
 5      FIT_BUSY     a fit or its refill is running
@@ -289,7 +293,11 @@ state when written                     outcome
 START, with BUSY, ARMED, CAPTURING     accepted: BUSY sets, and DONE, PASS,
 and FIT_BUSY low                       REFUSED, ABORTED, FAIL and
                                        MBIST_FAILURE clear. The loaded flags
-                                       of the drive path clear.
+                                       of the drive path and STATUS.CAP_GOOD
+                                       clear at the same edge (CAP_GOOD from
+                                       release 1.3 on; release 1.2 kept it).
+                                       CAP_SHORT and CAP_FB_GAP keep their
+                                       values.
 START, while BUSY                      refused, REFUSED sets
 START, while ARMED or CAPTURING        refused, REFUSED sets
 START, while FIT_BUSY (a fit or a      refused, REFUSED sets
@@ -301,7 +309,8 @@ START and ABORT, while BUSY            the test stops, and START is refused
 START and ABORT, while not BUSY        as START alone
 =====================================  =====================================
 
-A refused START changes nothing but REFUSED. After an ABORT the macros latch
+A refused START changes nothing but REFUSED: CAP_GOOD, CAP_SHORT and
+CAP_FB_GAP keep their values. After an ABORT the macros latch
 no further operation, A_BIST_EN falls at the next falling edge of clk_core and
 BUSY falls at most four clk_core cycles after the edge that takes the write.
 Once BUSY is low, ABORTED reads 1 while DONE and PASS stay 0. FAIL and
@@ -341,6 +350,19 @@ passes every sample through unchanged on its reset gains, as after a reset,
 and STATUS.LOADED reads zero. It stays so until the next refill, by
 COMMAND.REFILL or a fit.
 
+From release 1.3 on, STATUS.CAP_GOOD also clears when START is accepted, at
+the same edge as the loaded flags, because the test overwrites the capture
+buffers. It reads low during the test and after it, and a FIT is refused
+(FIT_REFUSED sets) until an ARM and a capture set CAP_GOOD again. CAP_SHORT and
+CAP_FB_GAP keep their values through the test, so they still describe the
+capture made before it: after a test that followed a good capture, CAP_GOOD,
+CAP_SHORT and CAP_FB_GAP all read low, as after a reset, and after one that
+followed a short or gapped capture, CAP_SHORT or CAP_FB_GAP stays high over the
+zeroed buffers. An ABORT or an rst_core_n in the middle of the test leaves
+CAP_GOOD low (the reset clears all three flags). REFILL does not need CAP_GOOD
+and is unchanged. Release 1.2 kept CAP_GOOD through the test, so that a FIT
+after a test ran on zeroed buffers and reported FIT_DONE.
+
 Memory contents
 ~~~~~~~~~~~~~~~
 
@@ -353,9 +375,10 @@ rst_core_n during the test        undefined
 ================================  ==========================================
 
 The coefficients are registers and the test leaves them as they were, so a
-REFILL writes the tables from them again. CAP_GOOD keeps its value, but the
-capture buffers then hold zeros, so a new capture must be made before the next
-FIT.
+REFILL writes the tables from them again. The capture buffers then hold zeros,
+and CAP_GOOD is low from the accepted START on (release 1.3), so a FIT is
+refused until a new capture has been made. In release 1.2 CAP_GOOD kept its
+value, and software had to capture again before the next FIT by itself.
 
 Resets
 ------
