@@ -39,6 +39,13 @@ VALID = 1 << 16
 
 KINDS = ("sa0", "sa1", "tf_rise", "tf_fall", "af", "cf_word", "cf_bit")
 
+# STATUS capture flags, which an accepted START clears by release
+CAP_GOOD = 1 << 2
+CAP_SHORT = 1 << 3
+CAP_FB_GAP = 1 << 4
+RELEASES = ("1.2", "1.3")
+RELEASE = "1.3"
+
 
 class Operation(NamedTuple):
     index: int
@@ -229,6 +236,20 @@ class Result:
 def status_word(fail):
     word = DONE | (fail << FAIL_SHIFT)
     return word | PASS if fail == 0 else word
+
+
+def capture_flags_after_start(flags, release=RELEASE):
+    """Capture flags once a START is accepted; release 1.2 kept CAP_GOOD, 1.3 clears it."""
+    if release not in RELEASES:
+        raise ValueError(f"no release {release}")
+    if release == "1.2":
+        return flags
+    return flags & ~CAP_GOOD
+
+
+def fit_accepted(flags, busy=False):
+    """A FIT needs a good capture and no fit, refill or self-test running."""
+    return bool(flags & CAP_GOOD) and not busy
 
 
 def failure_word(record):

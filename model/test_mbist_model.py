@@ -209,3 +209,30 @@ def test_cases_cover_the_set():
         assert any(f.partner > f.address for f in aliases) and any(f.partner < f.address for f in aliases)
         couplings = [fault for fault in own if fault.kind == "cf_word"]
         assert any(f.partner > f.address for f in couplings) and any(f.partner < f.address for f in couplings)
+
+
+# capture flags across a self-test
+
+@pytest.mark.parametrize("release, kept", [("1.2", True), ("1.3", False)])
+def test_good_capture_across_start(release, kept):
+    flags = mm.capture_flags_after_start(mm.CAP_GOOD, release)
+    assert bool(flags & mm.CAP_GOOD) == kept
+    assert mm.fit_accepted(flags) == kept
+
+
+@pytest.mark.parametrize("release", mm.RELEASES)
+@pytest.mark.parametrize("before", [mm.CAP_SHORT, mm.CAP_FB_GAP, mm.CAP_SHORT | mm.CAP_FB_GAP, 0])
+def test_short_and_gap_kept(release, before):
+    flags = mm.capture_flags_after_start(before, release)
+    assert flags == before
+    assert not mm.fit_accepted(flags)
+
+
+def test_release_13_reads_as_after_reset():
+    assert mm.RELEASE == "1.3"
+    assert mm.capture_flags_after_start(mm.CAP_GOOD) == 0
+
+
+def test_unknown_release():
+    with pytest.raises(ValueError):
+        mm.capture_flags_after_start(mm.CAP_GOOD, "1.1")
