@@ -136,3 +136,5 @@ $(BUILD_DIR)/power_peak.rpt: $(BUILD_DIR)/5_final.odb $(FLOW_DIR)/power_peak.tcl
 include pictures.mk
 include eco/mbist/mbist.mk
 include tools/sim_mbist.mk
+include eco/capture_clear/capture_clear.mk
+include tools/sim_capture_clear.mk
