@@ -174,6 +174,7 @@ def read_def(path, touched):
             continue
         if current == "NETS":
             name, connections, length = parse_net(tokens, where)
+            name = name.replace("\\", "")
             if name in nets:
                 raise ParseError(f"{where}: net {name} appears twice")
             nets[name] = (digest(connections), digest(tokens))
@@ -230,7 +231,8 @@ def main():
     start_path, final_path, touched_path = sys.argv[1:]
     try:
         with open(touched_path) as listing:
-            touched = {line.split()[0] for line in listing if line.strip() and not line.lstrip().startswith("#")}
+            # names compare without the DEF escapes, so a list written from the database matches
+            touched = {line.split()[0].replace("\\", "") for line in listing if line.strip() and not line.lstrip().startswith("#")}
         start = read_def(start_path, touched)
         final = read_def(final_path, touched)
     except (OSError, ParseError, UnicodeDecodeError, ValueError) as error:
