@@ -116,9 +116,13 @@ ci-flow: place
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release judges the release bars
 # release 1.1 first, then the memory self-test change on its database
+# then release 1.2's self-test change on it, and release 1.3's metal-only change on that; each runs whatever the one before gave
 signoff: gds power-sources scan-shift scan-shift-cases routed-checks
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(MAKE) mbist-signoff
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) mbist-signoff || status=1; \
+	$(MAKE) capture-clear-signoff || status=1; \
+	exit $$status
 
 # static drop at the least feed that the chip may give, in a folder of its own
 ir-sparse: gds power-sources

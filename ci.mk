@@ -22,6 +22,12 @@ ci:
 	$(MAKE) reset-x-mbist-cases
 	$(MAKE) mbist-faults
 	$(MAKE) mbist-faults-cases
+	$(MAKE) capture-clear-sources
+	signoff run signoff/tenino_dpd_capture_clear.toml --only lock,design,bench,mutants
+	$(MAKE) reset-x-capture-clear
+	$(MAKE) reset-x-capture-clear-cases
+	$(MAKE) capture-clear-faults
+	$(MAKE) capture-clear-faults-cases
 
 # floorplan and scan targets that sign-off does not measure
 checks: $(PLACED)

@@ -113,3 +113,35 @@ $(CC_SYNTH)/tenino_dpd.v: $(CC_RTL_STAMP) tools/synth.tcl constraints/func.sdc
 	$(SYNTH) tools/synth.tcl $(CC_SYNTH) $(THREADS) 1 constraints/func.sdc $(CC_RTL_FILES) > $(CC_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(CC_SYNTH)/synth.log; exit 1; }
 	cat $(CC_SYNTH)/counts.txt
+
+# the project's own checks on the change: floorplan and scan settings, routed targets with the used spares, scan shift through every chain
+.PHONY: capture-clear-checks capture-clear-handoff capture-clear-compare capture-clear-signoff
+
+capture-clear-checks: $(CC_FINAL)
+	cp build/tenino_dpd/slices.csv $(CC_LAYOUT)/slices.csv
+	mkdir -p $(CC_LAYOUT)/checks
+	LAYOUT=$(CC_LAYOUT)/5_final.def FLOW_SCRIPTS="$(FLOW_SCRIPTS)" $(PNR) checks/floorplan.tcl > $(CC_LAYOUT)/checks/floorplan.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error)' $(CC_LAYOUT)/checks/floorplan.log; exit $$status
+	LAYOUT=$(CC_LAYOUT)/5_final.def $(PNR) checks/scan.tcl > $(CC_LAYOUT)/checks/scan.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error)' $(CC_LAYOUT)/checks/scan.log; exit $$status
+	$(MAKE) BUILD_DIR=$(CC_LAYOUT) USED_SPARES=$(CC_LAYOUT)/used_spares.txt SPARES_REFERENCE=$(CC_START) $(CC_AS_BUILT) \
+		-o $(CC_LAYOUT)/5_final.def routed-checks scan-shift scan-shift-cases
+
+capture-clear-handoff: $(CC_FINAL)
+	$(MAKE) BUILD_DIR=$(CC_LAYOUT) $(CC_AS_BUILT) -o $(CC_LAYOUT)/5_final.def handoff
+
+# release 1.2 against release 1.3: only the touched nets may differ in the DEF, and only metal and via layers in the GDS
+capture-clear-compare: $(CC_FINAL)
+	mkdir -p $(CC_LAYOUT)/checks
+	python3 checks/def_compare.py $(CC_START) $(CC_LAYOUT)/5_final.def $(CC_LAYOUT)/touched.txt > $(CC_LAYOUT)/checks/def_compare.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|  )' $(CC_LAYOUT)/checks/def_compare.log; exit $$status
+	QT_QPA_PLATFORM=offscreen klayout -b -r checks/gds_layers.py -rd reference=$(MBIST_LAYOUT)/5_final.gds \
+		-rd candidate=$(CC_LAYOUT)/5_final.gds -rd threads=$(THREADS) > $(CC_LAYOUT)/checks/gds_layers.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|  )' $(CC_LAYOUT)/checks/gds_layers.log; exit $$status
+	START_DEF=$(CC_START) START_GDS=$(MBIST_LAYOUT)/5_final.gds WORK=$(CC_LAYOUT)/checks/compare_cases checks/run_compare_cases.sh
+
+# release 1.3's sign-off, after release 1.2's, with the same arguments
+capture-clear-signoff: $(CC_FINAL) $(CC_SYNTH)/tenino_dpd.v capture-clear-picture capture-clear-checks capture-clear-compare \
+		capture-clear-handoff reset-x-capture-clear reset-x-capture-clear-cases capture-clear-faults capture-clear-faults-cases \
+		capture-clear-faults-netlist
+	signoff run signoff/tenino_dpd_capture_clear.toml $(SIGNOFF_ARGS)

@@ -43,12 +43,12 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -guide_file $build_dir/scratch.guide -verbose
 
 # antennas are cured by metal bridges alone, since a diode or a repeater would be a new cell
-detailed_route -bridge_antennas -output_drc $build_dir/scratch_drc.rpt -verbose 1
-set handle [open $build_dir/scratch_drc.rpt]
+detailed_route -bridge_antennas -output_drc $build_dir/scratch_drc_$rank.rpt -verbose 1
+set handle [open $build_dir/scratch_drc_$rank.rpt]
 set violations [regexp -all {violation type} [read $handle]]
 close $handle
 if {$violations} {
-  puts "UNROUTABLE: capture_clear: $group leaves $violations violations with every other net held (scratch_drc.rpt)"
+  puts "UNROUTABLE: capture_clear: $group leaves $violations violations with every other net held (scratch_drc_$rank.rpt)"
   exit 1
 }
 foreach name $touched_nets {
