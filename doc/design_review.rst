@@ -219,3 +219,72 @@ with the 655 freed ties as its only exceptions, and no buffer removed. M4, the
 four macro leaves that held eight pins each gave one flop to a neighbouring
 leaf, and the fanout check passes. M5, the scan check finds eight chains, each
 in one clock, and the scan-shift simulation passes through all of them.
+
+Metal-only change review
+------------------------
+
+The plan of release 1.3, which clears CAP_GOOD at an accepted self-test START
+as a metal-only change with the spare cells, was reviewed with the
+requirements, the three plans and the released project before any design work
+began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Two checks of release 1.2's testbench expect CAP_GOOD to survive a
+       START. The refusals run accepts a START and an ABORT after a good
+       capture and then starts a FIT, which is now refused. The memory-reads
+       run expects STATUS during the test to equal STATUS before START apart
+       from LOADED.
+     - serious
+     - Release 1.3's testbench patch makes a capture between the ABORT and
+       the FIT, and expects CAP_GOOD low during the test. The run record
+       names both checks.
+     - every run of the patched bench on the patched RTL and on the final
+       netlist, and the same two runs of release 1.2's bench on release 1.2
+   * - C2
+     - Paths other than the new legs change, and the setup margin at the
+       hand-off read-back is the required +0.10 ns. The enable logic of the
+       capture gate passes through the spares, mbist_clear carries new load,
+       and the router's detailed route moves neighbouring wires and clock
+       trunks.
+     - serious
+     - The three changed path groups are read at the slow corner before
+       sign-off. Every untouched net is held by routing the touched nets
+       alone with the others made special, and the DEFs are compared net by
+       net.
+     - the stage's report of the three groups, the net-by-net DEF
+       comparison, sign-off's slack check and the read-back at +0.10 ns or
+       better
+   * - C3
+     - A short capture before the test leaves CAP_SHORT high over zeroed
+       buffers, so the statement that all three flags read low after a test
+       is false.
+     - minor
+     - CAP_SHORT and CAP_FB_GAP still describe the capture made before the
+       test, and the tests include this case.
+     - the short capture followed by a self-test in the patched bench
+   * - C4
+     - The specification must change, but the plan allowed new files only,
+       and the bench is written from the specification.
+     - minor
+     - The documents are brought to release 1.3 and name release 1.2's
+       behaviour where it differs. Only the RTL, bench and constraint changes
+       are kept to new files.
+     - the interface specification's START row and the bench checks written
+       from it
+   * - C5
+     - The spare count assumed three used cells. A spare buffer on a long leg
+       would leave 452 unused spares, and a check expecting 453 fails on a
+       correct layout.
+     - minor
+     - The spare check takes the change's list of used cells by name and
+       expects every other spare tied and open.
+     - the spare check on the change's layout, with its bad cases

@@ -440,8 +440,12 @@ clears the loaded flags, so the drive path runs on its reset gains from then
 on. A REFILL must therefore follow before the block drives the klystron with
 predistortion: write COMMAND.REFILL with the drive at zero or invalid and wait
 for STATUS.FIT_DONE. The coefficients are not touched by the test, so the
-refill writes the tables that they gave before. CAP_GOOD keeps its value while
-the buffers hold zeros, so a new capture must be made before the next FIT.
+refill writes the tables that they gave before. The accepted START clears
+STATUS.CAP_GOOD (release 1.3), because the buffers then hold zeros, and a FIT
+is refused until an ARM and a new capture have set it again. CAP_SHORT and
+CAP_FB_GAP still describe the capture made before the test. In release 1.2
+CAP_GOOD kept its value, and software had to capture again before the next
+FIT by itself.
 
 The test must not run while the klystron is driven by a pulse that needs the
 tables, because the drive loses its predistortion from the acceptance of START.
@@ -474,8 +478,55 @@ nearest group, moves the inputs that it needs from their tie to the functional
 nets and routes the touched nets again on the released database. A spare flop
 is clocked from the nearest leaf of its clock tree and reset from its unit's
 synchronized reset. Such a change alters the block's metal and via layers
-only, and the chip receives a new GDS, LEF (unchanged pins), netlists, SPEF and
-timing views.
+only.
+
+Release 1.3 is the first such change. It clears CAP_GOOD at an accepted
+self-test START with three cells of group spare_fit_01 (run 017):
+
+=======================  ====================================================
+cell                     use
+=======================  ====================================================
+spare_fit_01_mux         CAP_GOOD's next state: S from mbist_clear, A0 from
+                         the present next state, A1 kept on its tie-low
+spare_fit_01_nor0        NOR of the capture gate's enable and mbist_clear
+spare_fit_01_inv0        the OR of the two to u_cg_capture's GATE
+=======================  ====================================================
+
+It was carried out as follows:
+
+#. The groups with a free mux2, nor2 and inv were ranked by the sum of the
+   distances to the CAP_GOOD flop, the capture clock gate and the driver of
+   mbist_clear. The nearest, spare_drive_11, was tried first and passed over,
+   because its mux's A0 pin lies under a Metal2 wire of another net, which no
+   route could pass while that net was held. The next, spare_fit_01, routed
+   clean.
+#. The inputs were moved from their ties, the outputs joined to the flop's D
+   and the gate's GATE, and the eight touched nets were routed in a session in
+   which every other net was held as fixed wiring. Their wiring was spliced
+   into the released DEF, no antenna needed a bridge, and no cell was added,
+   removed, moved or resized.
+#. The DEF was compared with release 1.2's net by net (only the eight touched
+   nets differ) and the GDS layer by layer (only Metal1 to Metal5 and Via1 to
+   Via4 differ, every cell in its place), and the spare check found the three
+   cells used and every other spare tied and open.
+
+Spares still free after release 1.3:
+
+=================  =====  =====  =====  =====  =====  =====
+cell               drive  fit    mac    west   east   total
+=================  =====  =====  =====  =====  =====  =====
+sg13g2_nand2_1     28     20     12     8      8      76
+sg13g2_nor2_1      28     19     12     8      8      75
+sg13g2_inv_1       28     19     12     8      8      75
+sg13g2_mux2_1      14     9      6      4      4      37
+sg13g2_buf_2       14     10     6      4      4      38
+sg13g2_dfrbpq_1    14     10     6      4      4      38
+=================  =====  =====  =====  =====  =====  =====
+
+The chip receives again the GDS, both netlists (timing and LVS), the CDL,
+the SPEF of each corner and the timing views. The LEF has the same pins and
+shapes, the constraints the same budgets, and the abstract's pins do not
+move, so the chip's floorplan and routing stay as they are.
 
 Fill and density
 ----------------

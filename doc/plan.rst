@@ -768,6 +768,72 @@ release 1.1's routed database with the test added, built as follows:
    removed ties with the pin each held. The flops that leave a macro's clock
    leaf only change their clock net, so they move nowhere.
 
+Capture status after a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test overwrites the three capture buffers, so from release 1.3 on the
+accepted START also clears STATUS.CAP_GOOD, at the same edge as the loaded
+flags, and a FIT is refused until an ARM and a capture set it again. Release
+1.2 kept CAP_GOOD, and a FIT after a test ran on zeroed buffers. CAP_SHORT and
+CAP_FB_GAP keep their values in both releases. The RTL change is a patch of
+release 1.2's patched sources with two edits at the capture unit. The enable of
+u_cg_capture gains mbist_clear, because CAP_GOOD sits behind that gate and the
+gate is shut while the unit is idle, and CAP_GOOD's next state gains a
+synchronous clear by mbist_clear. START is accepted only while the unit is
+neither armed nor capturing, so the clear never meets the capture's own update
+of the flag.
+
+Release 1.3 is a metal-only change on release 1.2's routed layout. The two
+edits are made from spare cells of one group:
+
+===================  ================================  ==========================================
+edit                 spare cells                        connection
+===================  ================================  ==========================================
+CAP_GOOD's D         sg13g2_mux2_1                      S from mbist_clear, A0 from the flop's
+                                                        present D net, A1 on the group's tie-low,
+                                                        X to the flop's D
+u_cg_capture enable  sg13g2_nor2_1 and sg13g2_inv_1     NOR of the gate's present enable and
+                                                        mbist_clear, inverted, to GATE
+===================  ================================  ==========================================
+
+The stage (flow/capture_clear) finds every object by query: the CAP_GOOD flop
+by its RTL path, the gate by its instance path, and mbist_clear as the net on
+pin A of release 1.2's gate u_drive.loaded_0_mbist. Groups with a free mux2,
+nor2 and inv are ranked by the sum of the distances from the three cells'
+centre to the flop, the gate and the driver of mbist_clear. The flop stands
+about 790 um east of the gate and of the driver, so no group is near all
+three, and the nearest groups stand by the gate.
+
+Every net that the change does not touch is held. In a scratch session from
+release 1.2's DEF, the edits are made, the wires of the touched nets are
+removed, and every other signal net is turned into special wiring with the
+same shapes, which the router neither moves nor routes. Only the touched nets
+are then routed, globally and in detail, with antennas cured by metal bridges
+alone, since a diode or a repeater would be a new cell. Their wiring is
+spliced into a DEF of the edited design that carries every other net as
+release 1.2 had it. No placement, sizing, buffering, fill or repair command
+runs. A group whose touched nets leave violations with every other net held
+is passed over for the next one by rank.
+
+Eight nets are touched: mbist_clear, the flop's present D net, the gate's
+present enable net, three new nets and the two tie nets that lose pins. Their
+routes add about 1,900 um of wire, most of it in the two legs between the
+group and the flop (run 017). The timing of three groups of paths changes, and
+each is read at the slow corner on extracted wires before sign-off:
+
+===================================  ===========================================
+group                                why it changes
+===================================  ===========================================
+mbist_clear to u_cg_capture/GATE     new legs; the gate's clock arrives early in
+and to CAP_GOOD's D                  the tree, so its enable is the tighter check
+the gate's present enable logic and  they now pass through the spare cells and
+CAP_GOOD's own next state            the wire out to the group
+mbist_clear's existing sinks         the net carries the new legs' load
+===================================  ===========================================
+
+Every other path keeps release 1.2's figures, because its cells and wires are
+those of release 1.2.
+
 Size
 ----
 
@@ -1178,15 +1244,18 @@ over the fanout limit or feeding a cell that is not a spare, and a cell that is
 not fixed. The layout spares_broken.def of the routed cases shows it failing.
 
 A metal-only change uses the spares on the released routed database and moves
-no cell. The nearest group is found by name and location, the inputs that the
-fix needs are taken off their tie and joined with the spare's output to the
-functional nets, and a spare flop gets CLK from the nearest clock-tree leaf of
-its clock (each leaf has room for one more pin), RESET_B from its unit's
-synchronized reset and D from its function. The touched nets' wires are
-destroyed inside an incremental global route, and the detailed route, antenna
-and DRC checks follow. Sign-off judges the patch against the release with the
-frozen check keeping the base layers, with the spare cells that the fix uses
-listed with their reason.
+no cell. The nearest group is found by query, the inputs that the fix needs
+are taken off their tie and joined with the spare's output to the functional
+nets, and a spare flop gets CLK from the nearest clock-tree leaf of its clock
+(each leaf has room for one more pin), RESET_B from its unit's synchronized
+reset and D from its function. The router's detailed route moves neighbouring
+wires when it routes a net again, so the touched nets are routed alone in a
+scratch session with every other net held as special wiring, and their wiring
+is spliced into the patched DEF (section Capture status after a test, the
+first such change). Sign-off judges the patch against the release with the
+frozen check keeping the base layers and the clock tree, with no exception,
+and checks/spares.tcl takes the change's list of used cells by name and finds
+every other spare tied and open.
 
 Power grid
 ----------
