@@ -288,3 +288,18 @@ began.
      - The spare check takes the change's list of used cells by name and
        expects every other spare tied and open.
      - the spare check on the change's layout, with its bad cases
+
+The runs named there gave, on the layout of release 1.3 (run record 017): C1,
+the patched bench passing all 12 runs on the patched RTL and sign-off's
+gate-level runs passing on the final netlist, release 1.2's bench passing on
+release 1.2, and the patched bench failing four runs on release 1.2's RTL. C2,
+the three groups at +1.47 ns (mbist_clear to the gate's enable), +1.13 ns
+(mbist_clear to CAP_GOOD's D), +3.46 and +2.59 ns (their own logic) and
++1.89 ns (mbist_clear's sinks) of setup, 8 nets changed of 47,579 and every
+other net identical, sign-off setup +0.190 ns and hold +0.063 ns as in release
+1.2, and the read-back at +0.10 ns. The new legs still load some held wires
+through their neighbouring capacitance and move 1,005 clock sinks by up to
+6.4 ps. C3, CAP_SHORT high after a self-test that followed a short capture in
+the bench's healthy run. C4, the interface specification's START row with
+CAP_GOOD. C5, the spare check passing with the three used cells listed and
+failing on a used cell left off the list and on a listed cell left tied.

@@ -26,11 +26,13 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 013    b43522b  release     +0.189    0         +0.063     n/a (3)        0      690,054
 014    4804197  release     +0.189    0         +0.063     n/a (3)        0      690,054
 016    8deb842  release     +0.189    0         +0.063     n/a (3)        0      690,054
+017    5997aa3  sign-off    +0.190    0         +0.063     n/a (4)        0      690,054
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
 (2) The global-route estimate of the placement stage.
 (3) The self-test change routes only its new and touched nets incrementally, on release 1.1's global route.
+(4) The metal-only change routes only its eight touched nets, with every other net held as fixed wiring.
 
 Records:
 
@@ -67,3 +69,7 @@ Records:
 * 016-release-1.2.rst: release 1.2 at its final candidate 8deb842, make signoff
   --release from a clean checkout: the verdicts of record 014, with the fault
   bench run on both netlists of the change
+* 017-release-1.3-metal-fix.rst: release 1.3, CAP_GOOD cleared by the
+  self-test as a metal-only change: the spare group chosen and why, the nets
+  rerouted, the three path groups before and after, the DEF and GDS
+  comparisons with release 1.2, and the bench checks that changed
