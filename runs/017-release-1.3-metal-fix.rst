@@ -169,10 +169,18 @@ Sign-off
 --------
 
 The first whole sign-off passed 30 checks and failed record, because
-``runs/signoff.csv`` had no row for the configuration; the run with
-``--record`` wrote it. Frozen keeps ports, pins, pin order, outline, base
-layers and clock tree against release 1.2's DEF with no exception, and the
-goals hold cells added, removed, moved and resized at 0.
+``runs/signoff.csv`` had no row for the configuration. The run with
+``--record`` wrote it and passed::
+
+  PASS  frozen       6 of 6 items passed, 226 s
+  PASS  mutants      2 of 2 items passed
+  figures: ... cell_area_um2=6.9005e+05 wire_length_um=3.3968e+06 power_mw=29.839 period_ns=8.695 setup_slack_ns=0.18951 hold_slack_ns=0.063209 ...
+  SIGNOFF PASS tenino_dpd-capture_clear: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its report gives cells_added, cells_removed, cells_resized and cells_moved 0,
+nets_rerouted 8, utilization 52.94%, 0 DRC markers and LVS clean, and mutants
+93.3% with both benches. Frozen keeps ports, pins, pin order, outline, base
+layers and clock tree against release 1.2's DEF with no exception.
 
 Not run or open: the stage reads timing with the router's timer on its own
 extraction, and sign-off's timer judges the block as a whole, so the three

@@ -14,6 +14,23 @@ tenino_dpd,setup_slack_ns,0.445332
 tenino_dpd,synth_cells,38320
 tenino_dpd,timed_endpoints,27920
 tenino_dpd,wire_length_um,3.1893e+06
+tenino_dpd-capture_clear,bench_fit_cycles,90433
+tenino_dpd-capture_clear,bench_latency_cycles,9
+tenino_dpd-capture_clear,bench_mbist_cycles,10248
+tenino_dpd-capture_clear,cell_area_um2,690054
+tenino_dpd-capture_clear,core_area_um2,2.20278e+06
+tenino_dpd-capture_clear,die_area_um2,2.28614e+06
+tenino_dpd-capture_clear,excepted_endpoints,9386
+tenino_dpd-capture_clear,exceptions,22
+tenino_dpd-capture_clear,hold_slack_ns,0.063209
+tenino_dpd-capture_clear,max_delays_ns,76.085
+tenino_dpd-capture_clear,multicycles,0
+tenino_dpd-capture_clear,period_ns,8.695
+tenino_dpd-capture_clear,power_mw,29.8389
+tenino_dpd-capture_clear,setup_slack_ns,0.189515
+tenino_dpd-capture_clear,synth_cells,38895
+tenino_dpd-capture_clear,timed_endpoints,29028
+tenino_dpd-capture_clear,wire_length_um,3.39683e+06
 tenino_dpd-mbist,bench_fit_cycles,90433
 tenino_dpd-mbist,bench_latency_cycles,9
 tenino_dpd-mbist,bench_mbist_cycles,10248

@@ -57,9 +57,8 @@ unless the row names another source. Release 1.2's figures are those of record
 ## What is closed and what is open
 
 Release 1.3 has not been judged at a release yet. The whole sign-off of its
-layout (record 017) passed 30 checks; record failed because
-`runs/signoff.csv` had no row for the new configuration, which the run with
-`--record` writes. The project's own checks on the layout (scan shift through
+layout with `--record` (record 017) gave SIGNOFF PASS for
+tenino_dpd-capture_clear, 30 checks. The project's own checks on the layout (scan shift through
 every chain, bit-slice, utilization, port-register clocks, reset trees, spare
 cells with the used list, floorplan and scan settings, the DEF and GDS
 comparisons with release 1.2 and their failing cases, hand-off read-back on
@@ -100,6 +99,8 @@ Still listed:
 * The hand-off constraints are written from constraints/func.sdc alone and
   leave out the A_BIST_EN data checks, which sign-off of the block judges
   (`runs/015-bist-enable-constraints.rst`).
+* sign-off's rtl check proves all but 532 of 15,174 compare points of release
+  1.3 (533 in release 1.2); those rest on 20,000 random cycles.
 * The kit's density rules are not run (no metal fill), the fit engine still
   gathers in the middle of the block, rst_core_n reaches its synchronizer
   through eight repair buffers, and the spare flops are on no scan chain, as
