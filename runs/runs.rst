@@ -27,6 +27,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 014    4804197  release     +0.189    0         +0.063     n/a (3)        0      690,054
 016    8deb842  release     +0.189    0         +0.063     n/a (3)        0      690,054
 017    5997aa3  sign-off    +0.190    0         +0.063     n/a (4)        0      690,054
+018    e9f4020  release     +0.190    0         +0.063     n/a (4)        0      690,054
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -73,3 +74,6 @@ Records:
   self-test as a metal-only change: the spare group chosen and why, the nets
   rerouted, the three path groups before and after, the DEF and GDS
   comparisons with release 1.2, and the bench checks that changed
+* 018-release-1.3.rst: release 1.3 at e9f4020, make signoff --release from a
+  clean checkout: release 1.1 and release 1.3 pass, release 1.2 fails only
+  mutants on its open tool row

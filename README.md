@@ -23,7 +23,8 @@ and no cell is added, removed, moved or resized.
 
 Every figure comes from the whole sign-off of release 1.3's layout, record 017
 (`runs/017-release-1.3-metal-fix.rst`, `signoff/tenino_dpd_capture_clear.toml`),
-unless the row names another source. Release 1.2's figures are those of record
+which the release run of record 018 rebuilt byte for byte with the same
+figures, unless the row names another source. Release 1.2's figures are those of record
 012, which records 014 and 016 rebuilt.
 
 | target | required | measured (release 1.3) | status |
@@ -50,23 +51,34 @@ unless the row names another source. Release 1.2's figures are those of record
 | spare cells | the table of the specification, with the change's used cells | 456 cells, 3 used as listed, every other spare tied and open, all at release 1.2's places (`make capture-clear-checks`) | met |
 | setup on the kit's own Liberty at the hand-off read-back | +0.10 ns or better | +0.10 ns, as release 1.2 (`make capture-clear-handoff`) | met |
 | DRC and LVS | no marker | 0 DRC markers, LVS clean | met |
-| mutants of the patched RTL at a release | 26 of 30 by the design's own bench | 26 of 30 (28 with the fault bench), run in a working copy; the release run is record 018 | see below |
+| mutants of the patched RTL at a release | 26 of 30 by the design's own bench | 26 of 30 (28 with the fault bench; record 018) | met, see below |
 | scan chains, resets | 8 chains, no unknown control output after reset, self-test pins low | `make capture-clear-checks` (scan shift), `make reset-x-capture-clear` pass | met |
 | cell count | about 29,000 (estimate) | 36,804 logic cells in release 1.1, 47,477 instances with the self-test, unchanged by release 1.3 | planned size corrected to the measured one |
 
 ## What is closed and what is open
 
-Release 1.3 has not been judged at a release yet. The whole sign-off of its
-layout with `--record` (record 017) gave SIGNOFF PASS for
-tenino_dpd-capture_clear, 30 checks. The project's own checks on the layout (scan shift through
-every chain, bit-slice, utilization, port-register clocks, reset trees, spare
-cells with the used list, floorplan and scan settings, the DEF and GDS
-comparisons with release 1.2 and their failing cases, hand-off read-back on
-the kit's Liberty) pass, and so do the four-state reset check and the fault
-bench on the patched RTL with their failing cases.
+Release 1.3 is signed off at a release. In a clean checkout of commit
+e9f4020, `make signoff SIGNOFF_ARGS=--release` (`runs/018-release-1.3.rst`)
+gave SIGNOFF PASS for tenino_dpd (release 1.1, 30 checks) and for
+tenino_dpd-capture_clear (release 1.3, 31 checks), and rebuilt record 017's
+layout byte for byte. The project's own checks on release 1.3 passed in the
+same run: scan shift through every chain, bit-slice, utilization,
+port-register clocks, reset trees, spare cells with the used list, floorplan
+and scan settings, the DEF and GDS comparisons with release 1.2 and their
+failing cases, the hand-off read-back on the kit's Liberty, and the four-state
+reset check and fault bench on the patched RTL and both netlists with their
+failing cases. CI passed in a clean clone of the same commit.
 
-Release 1.2 (commit 8deb842) is not signed off at a release either: its
-mutants row in `signoff/pending` stays open (section Release 1.2).
+Release 1.3's mutants check passes at a release (26 of 30, bar 26), but its
+draw keeps the two survivors that only the fault bench reaches; it passes
+because release 1.2's draw had one more survivor in the fit engine, not
+because a test now catches them.
+
+Release 1.2 (commit 8deb842) is not signed off at a release: in the same run
+tenino_dpd-mbist passed 30 checks and failed mutants (25 of 30), whose `tool:`
+row in `signoff/pending` was tried again and stays open (section Release 1.2).
+`make signoff` therefore ends with an error, after running all three
+configurations.
 
 Still listed:
 
@@ -116,7 +128,7 @@ release 1.2's patched sources under `build/capture_clear/`.
 
 ## Release 1.3
 
-Release 1.3 is built by the commits after 8deb842. `make signoff SIGNOFF_ARGS=--release` in a clean checkout
+Release 1.3's candidate is commit e9f4020 (record 018). `make signoff SIGNOFF_ARGS=--release` in a clean checkout
 rebuilds release 1.1's database, builds release 1.2's change on it in
 `build/mbist/layout/` and release 1.3's on that in
 `build/capture_clear/layout/`, runs the three sign-off configurations and the
