@@ -9,15 +9,23 @@ BUILD_DIR ?= build/$(DESIGN)
 FLOW_DIR := flow/$(DESIGN)
 SDC_FILE ?= constraints/func.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-export BUILD_DIR SDC_FILE
+# a build for an earlier release's slot gives that die (width height, um); empty lets the floorplan size the die
+DIE_SIZE ?=
+export BUILD_DIR SDC_FILE DIE_SIZE
+# the clock stage, which release 2.0 replaces with its own
+CTS_SCRIPT ?= $(FLOW_DIR)/cts.tcl
 
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_LIB) $(SDC_FILE)
 
 FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(FLOW_DIR)/floorplan.tcl
+# a given die joins the floorplan's inputs as a file, so that changing it reruns the floorplan
+ifneq ($(DIE_SIZE),)
+FLOORPLAN_INPUTS += $(BUILD_DIR)/die_size.txt
+endif
 PLACE_INPUTS := $(BUILD_DIR)/1_floorplan.odb $(COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/slices.tcl
-CTS_INPUTS := $(BUILD_DIR)/2_place.odb $(COMMON) $(FLOW_DIR)/cts.tcl
+CTS_INPUTS := $(BUILD_DIR)/2_place.odb $(COMMON) $(CTS_SCRIPT)
 ROUTE_INPUTS := $(BUILD_DIR)/3_cts.odb $(COMMON) $(FLOW_DIR)/route.tcl
 ECO_INPUTS := $(BUILD_DIR)/4_route.odb $(COMMON) $(FLOW_DIR)/eco.tcl flow/scripts/scale_rules.py
 FINAL_INPUTS := $(BUILD_DIR)/4_eco.odb $(COMMON) $(FLOW_DIR)/final.tcl
@@ -61,6 +69,11 @@ $(BUILD_DIR)/5_final.sha: $(FINAL_INPUTS) FORCE
 $(BUILD_DIR)/5_final_gds.sha: $(GDS_INPUTS) FORCE
 	$(stamp)
 
+$(BUILD_DIR)/die_size.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(DIE_SIZE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # stages
 # the router writes no pictures, so OpenROAD draws each stage from its DEF
 picture = echo "source flow/lib/picture.tcl; save_layout_picture $(BUILD_DIR)/$(1).def $(BUILD_DIR)/$(1).png" | \
@@ -74,7 +87,7 @@ $(BUILD_DIR)/2_place.odb: $(BUILD_DIR)/2_place.sha
 	$(call run_stage,place,2_place)
 	$(call picture,2_place)
 $(BUILD_DIR)/3_cts.odb: $(BUILD_DIR)/3_cts.sha
-	$(call run_stage,cts,3_cts)
+	mkdir -p $(BUILD_DIR)/logs && $(PNR) $(CTS_SCRIPT) 2>&1 | tee $(BUILD_DIR)/logs/3_cts.log; test $${PIPESTATUS[0]} -eq 0
 $(BUILD_DIR)/4_route.odb: $(BUILD_DIR)/4_route.sha
 	$(call run_stage,route,4_route)
 $(BUILD_DIR)/4_eco.odb: $(BUILD_DIR)/4_eco.sha
@@ -142,3 +155,4 @@ include eco/mbist/mbist.mk
 include tools/sim_mbist.mk
 include eco/capture_clear/capture_clear.mk
 include tools/sim_capture_clear.mk
+include gated/gated.mk

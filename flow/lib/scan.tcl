@@ -310,6 +310,7 @@ proc scan_stitch {chain_file {plan {clk_core 7 pclk 1}} {band_um 40}} {
 
   # flops by root clock
   set domains {}
+  set falling {}
   foreach inst [$block getInsts] {
     if {![scan_is_flop $inst]} {
       continue
@@ -319,7 +320,8 @@ proc scan_stitch {chain_file {plan {clk_core 7 pclk 1}} {band_um 40}} {
       error "scan: no clock port found behind [$inst getName]"
     }
     if {[lindex $root 1]} {
-      error "scan: [$inst getName] is clocked on the falling edge"
+      dict lappend falling [lindex $root 0] $inst
+      continue
     }
     dict lappend domains [lindex $root 0] $inst
   }
@@ -342,6 +344,30 @@ proc scan_stitch {chain_file {plan {clk_core 7 pclk 1}} {band_um 40}} {
     }
   }
 
+  # a falling-edge flop heads the chain of its clock whose head is nearest, where it adds no shift
+  set heads {}
+  dict for {clock flops} $falling {
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set best ""
+      set index 0
+      foreach chain $chains chain_clock $clocks {
+        if {$chain_clock eq $clock && ![dict exists $heads $index]} {
+          lassign [[lindex $chain 0] getLocation] head_x head_y
+          set distance [expr {abs($head_x - $x) + abs($head_y - $y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $index]
+          }
+        }
+        incr index
+      }
+      if {$best eq ""} {
+        error "scan: no chain of $clock left to head for the falling-edge [$flop getName]"
+      }
+      dict set heads [lindex $best 1] $flop
+    }
+  }
+
   set out [open $chain_file w]
   puts $out "chain position clock instance"
   set index 0
@@ -355,6 +381,9 @@ proc scan_stitch {chain_file {plan {clk_core 7 pclk 1}} {band_um 40}} {
     if {![scan_may_end [lindex $chain end]]} {
       error "scan: chain $index has no flop that may end it"
     }
+    if {[dict exists $heads $index]} {
+      set chain [linsert $chain 0 [dict get $heads $index]]
+    }
 
     set port_net [scan_port_net $block "scan_in\[$index\]"]
     set data [scan_buffer_port $block $port_net "scan_in_${index}_buffer" \
@@ -365,7 +394,11 @@ proc scan_stitch {chain_file {plan {clk_core 7 pclk 1}} {band_um 40}} {
       $scd disconnect
       $scd connect $data
       set data [scan_output_net $block $flop]
-      puts $out "$index $position $clock [$flop getName]"
+      if {$position == 0 && [dict exists $heads $index]} {
+        puts $out "$index $position $clock/fall [$flop getName]"
+      } else {
+        puts $out "$index $position $clock [$flop getName]"
+      }
       incr position
     }
     scan_drive_output $block "scan_out\[$index\]" $data

@@ -74,6 +74,13 @@ while 1 {
   }
   incr die_rows
 }
+# a build that must drop into an earlier release's slot takes that release's die instead, given as DIE_SIZE (width height in um)
+if {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) die_right die_top
+  set core_width [expr {$die_right - 2 * $core_left}]
+  set core_height [expr {$die_top - 2 * $core_bottom}]
+  puts [format "outline: die %.2f x %.2f um taken from DIE_SIZE, not from the planned utilization" $die_right $die_top]
+}
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 puts [format "outline: cells %.0f um2 (%d flops, %d macro inputs), planned %.0f um2, macros %.0f um2" \
@@ -93,8 +100,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # macro rows
 set halo 20.0
-set north_row {*u_cap_fwd* *u_cap_rfl* *u_pmat* *u_cap_drv*}
-set south_row {*g_tap*0*u_table* *g_tap*1*u_table*}
+# the patterns end at the macro itself, since the self-test puts compare registers under the same instances
+set north_row {*u_cap_fwd*u_macro *u_cap_rfl*u_macro *u_pmat*u_macro *u_cap_drv*u_macro}
+set south_row {*g_tap*0*u_table*u_macro *g_tap*1*u_table*u_macro}
 
 proc macro_size {pattern} {
   set master [[find_instance $pattern] getMaster]
@@ -125,14 +133,14 @@ if {$north_gap < 2 * $halo} {
 set x $core_left
 foreach pattern $north_row gap [list $feedback_channel $north_gap $north_gap 0] {
   lassign [macro_size $pattern] width height
-  if {$pattern eq "*u_cap_drv*"} {
+  if {$pattern eq "*u_cap_drv*u_macro"} {
     set x [expr {$core_right - $width}]
   }
   place_on_grid $pattern $x [expr {$core_top - $height}] R0
   set x [expr {$x + $width + $gap}]
 }
-set fwd_box [[find_instance *u_cap_fwd*] getBBox]
-set rfl_box [[find_instance *u_cap_rfl*] getBBox]
+set fwd_box [[find_instance *u_cap_fwd*u_macro] getBBox]
+set rfl_box [[find_instance *u_cap_rfl*u_macro] getBBox]
 set feedback_left [microns [$fwd_box xMax]]
 set feedback_right [microns [$rfl_box xMin]]
 set north_bottom [microns [$rfl_box yMin]]

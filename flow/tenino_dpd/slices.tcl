@@ -18,9 +18,9 @@ proc box_um {pattern} {
 # the drive band runs from the tables' halo to the middle of the block
 set halo 20.0
 set flop_width [microns [[[lindex [stage_registers {u_drive.s0_*}] 0] getMaster] getWidth]]
-lassign [box_um {*g_tap*0*u_table*}] table0_left - table0_right table_top
-lassign [box_um {*g_tap*1*u_table*}] table1_left - table1_right -
-lassign [box_um {*u_cap_rfl*}] - north_bottom - -
+lassign [box_um {*g_tap*0*u_table*u_macro}] table0_left - table0_right table_top
+lassign [box_um {*g_tap*1*u_table*u_macro}] table1_left - table1_right -
+lassign [box_um {*u_cap_rfl*u_macro}] - north_bottom - -
 set band_bottom [expr {$table_top + $halo}]
 set band_top [expr {($table_top + $north_bottom) / 2.0 + 2 * $row_height}]
 set band_height [expr {$band_top - $band_bottom}]
@@ -77,7 +77,7 @@ place_at_ports $s9 [expr {$core_right - $flop_width}]
 # the sram's read path is the longest into a register, and the fit engine reads these words, so fixing them at the north row also draws the fit's logic towards the buffers it reads
 foreach buffer {drv fwd rfl} {
   set registers [stage_registers [list u_capture.cap_${buffer}_rdata* u_capture.${buffer}_rdata*]]
-  lassign [box_um *u_cap_${buffer}*] - buffer_bottom - -
+  lassign [box_um *u_cap_${buffer}*u_macro] - buffer_bottom - -
   foreach inst $registers {
     fix_near $inst [expr {[macro_pin_x $inst] - 6.0}] [expr {$buffer_bottom - $row_height}] [expr {-$row_height}]
   }
