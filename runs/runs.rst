@@ -77,3 +77,6 @@ Records:
 * 018-release-1.3.rst: release 1.3 at e9f4020, make signoff --release from a
   clean checkout: release 1.1 and release 1.3 pass, release 1.2 fails only
   mutants on its open tool row
+* 019-release-2.0-baseline.rst: release 1.3's assembled sources through the
+  base flow in release 1.3's die, the three flow changes that this needed,
+  and the baseline's area, slack and power by group
