@@ -156,3 +156,5 @@ include tools/sim_mbist.mk
 include eco/capture_clear/capture_clear.mk
 include tools/sim_capture_clear.mk
 include gated/gated.mk
+include gated/measure/measure.mk
+include tools/sim_gated_measure.mk

@@ -41,3 +41,49 @@ $(GATED_DIR)/sources.sha: $(CC_SOURCES) $(GATED_PATCH) FORCE
 		mv $@.new $@; fi
 
 GATED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("gated/design.json"))["files"]))')
+
+# release 2.0's layout: the base flow on the gated sources in release 1.3's die, with its own clock stage
+GATED_LAYOUT := $(GATED_DIR)/layout
+GATED_ENV = BUILD_DIR=$(GATED_LAYOUT) RTL_FILES="$(GATED_RTL_FILES)" SDC_FILE=$(GATED_SDC) DIE_SIZE="$(GATED_DIE)" \
+	CTS_SCRIPT=flow/gated/cts.tcl
+GATED_FINAL := $(GATED_LAYOUT)/5_final.odb $(GATED_LAYOUT)/5_final.def $(GATED_LAYOUT)/5_final.v $(GATED_LAYOUT)/5_final.gds
+GATED_AS_BUILT := $(foreach file,$(GATED_FINAL) $(GATED_LAYOUT)/scan_chains.txt,-o $(file))
+
+.PHONY: gated-synth gated-place gated-final gated-checks gated-routed-checks gated-equiv gated-handoff gated-picture gated-signoff
+
+gated-synth: $(GATED_SOURCES) $(GATED_SDC)
+	$(MAKE) $(GATED_ENV) synth
+
+gated-place: $(GATED_SOURCES) $(GATED_SDC)
+	$(MAKE) $(GATED_ENV) place
+
+gated-final: $(GATED_SOURCES) $(GATED_SDC)
+	$(MAKE) $(GATED_ENV) final gds
+
+# floorplan and scan settings on the placed layout, as for release 1.1
+gated-checks: gated-place
+	$(MAKE) $(GATED_ENV) checks
+
+# the placed netlist proved equal to the gated rtl
+gated-equiv: gated-place
+	$(MAKE) $(GATED_ENV) equiv
+
+# routed targets that sign-off does not measure, and scan shift through every chain
+gated-routed-checks: gated-final
+	$(MAKE) $(GATED_ENV) $(GATED_AS_BUILT) routed-checks scan-shift scan-shift-cases
+
+gated-handoff: gated-final
+	$(MAKE) $(GATED_ENV) $(GATED_AS_BUILT) handoff
+
+gated-picture: gated-final
+	$(MAKE) $(GATED_ENV) $(GATED_AS_BUILT) picture
+
+# release 2.0's views join release 1.1's
+ifeq ($(BUILD_DIR),build/tenino_dpd)
+handoff: gated-handoff
+endif
+
+# the baseline's figures that the measurement needs, in the folder that the measurement reads
+.PHONY: gated-baseline-signoff
+gated-baseline-signoff: gated-baseline
+	signoff run signoff/tenino_dpd_baseline.toml --only placement,electrical,slack,clocks,power --out build/signoff/tenino_dpd-baseline
