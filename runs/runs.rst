@@ -80,3 +80,6 @@ Records:
 * 019-release-2.0-baseline.rst: release 1.3's assembled sources through the
   base flow in release 1.3's die, the three flow changes that this needed,
   and the baseline's area, slack and power by group
+* 020-release-2.0-measurement.rst: release 1.3's register banks, their hold
+  logic, their loading on the workload and the baseline's power by unit, the
+  estimate of what gating recovers and the goals taken from it
