@@ -528,6 +528,26 @@ the SPEF of each corner and the timing views. The LEF has the same pins and
 shapes, the constraints the same budgets, and the abstract's pins do not
 move, so the chip's floorplan and routing stay as they are.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.3's function, register map, ports and clocks, and is
+built from RTL with the rarely loaded register banks behind clock gates of
+their own (the specification, section Release 2.0). It drops into release 1.3's
+place: the outline (3,024.00 x 756.00 um), every pin's layer, side and
+position, the pin order and the supply straps are release 1.3's, and its
+sign-off holds them against release 1.3's final DEF. The chip's floorplan,
+routing and supply feed therefore stay as they are. Its views take release
+1.3's names and are written by ``make handoff`` to the folder handoff in
+build/gated/layout.
+
+The views differ from release 1.3's inside the block only: the netlists, the
+parasitics, the timing models' arcs and the constraints' reference register.
+The spare cells are release 1.1's set, placed again after the new placement,
+so their places differ from release 1.3's. The chip takes release 2.0 in place
+of release 1.3 only once release 2.0 is signed off at a release, as the README
+states.
+
 Fill and density
 ----------------
 

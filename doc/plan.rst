@@ -1325,3 +1325,207 @@ The static drop is judged at sign-off at the workload's power with ideal
 supplies where the chip's straps cross the block's, at 50 um and at 150 um
 (``signoff run signoff/tenino_dpd.toml -D feed=sparse``). The integration notes
 give the results and the feed that the chip must provide.
+
+Release 2.0: clock gating
+-------------------------
+
+Release 2.0 is release 1.3's function built again from RTL, with the register
+banks that load rarely behind clock gates of their own and without their hold
+logic. It recovers cell area and the clock power of idle registers at the same
+clock, pins and outline, so that it drops into release 1.3's place in the chip.
+The register map, the interface and the testbench are release 1.3's.
+
+Gating rules
+~~~~~~~~~~~~
+
+A bank is a set of registers of one clock domain that load under one enable. A
+bank of at least 8 bits that loads in fewer than half of the sustained
+workload's cycles gets its own gate and loses its hold path, so that the gate's
+enable alone keeps its value. Smaller or busier banks keep their hold logic.
+The drive path's pipeline loads in every cycle and stays on the free clock.
+
+* Every gate is an instance of dpd_clock_gate, named u_cg_BANK inside its unit.
+  No new instance name contains u_cg_fit or u_cg_mbist, because the self-test's
+  fault bench finds those two gates by name.
+* The enable takes every load, every synchronous clear (mbist_clear on the
+  capture status, for example) and every other write of the bank, and the
+  domain's reset (!core_rst_n or !apb_rst_n). A register behind a gate that is
+  shut while the reset is already low at power-up would otherwise never see a
+  clock edge in simulation and keep its power-up value.
+* The bridge words without a reset (bridge_addr, bridge_write and bridge_wdata
+  on the pclk side, bridge_rdata and bridge_err on the clk_core side) take no
+  reset term. Their enables are low during reset, so a reset of one side never
+  changes a word that the other side may be sampling.
+* The test enable is scan_en alone, as on the four gates of release 1.3.
+  test_mode only selects the raw resets, and the bench runs traffic in test
+  mode with scan_en low.
+* A gate in a unit that already runs on a gated clock (the fit engine, the
+  capture unit and the self-test) takes clk_core and folds the unit gate's
+  enable into its own, so that no gate stands behind another. The first layout
+  of a cascaded form put every clk_core register at 1.65 to 2.16 ns, because the
+  tree builder balances every sink to the deepest branch (12 levels against 9).
+  The APB side's gates stay behind u_cg_apb on pclk.
+* u_cg_capture, u_cg_fit, u_cg_apb and u_cg_mbist keep their names and
+  enables.
+
+Banks
+~~~~~
+
+The loading is counted on the workload of release 1.3 (run record 020) over
+233,032 clk_core and 101,323 pclk cycles. Rows that name several gates have one
+gate for each word or tap. All enables below also take the domain's reset,
+except where the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 24 30 12
+
+   * - unit
+     - gates
+     - registers (bits)
+     - enable
+     - loading
+   * - u_regs
+     - u_cg_access
+     - addr, write, wdata (39)
+     - request taken in IDLE
+     - 5.5%
+   * - u_regs
+     - u_cg_timer
+     - timer (10)
+     - EXEC or RB_REQ
+     - 6.6%
+   * - u_regs
+     - u_cg_cap_rb, u_cg_tbl_rb
+     - capture and table read-back address and buffer (11, 10)
+     - memory read of that range in EXEC
+     - 0.1%, 0.9%
+   * - u_regs
+     - u_cg_answer
+     - bridge_rdata, bridge_err (33), no reset
+     - finish, low in reset
+     - 5.5%
+   * - u_regs
+     - u_cg_lambda, u_cg_gnorm, u_cg_cap_start, u_cg_fb_delay
+     - lambda, gnorm, cap_start, fb_delay (24, 24, 16, 8)
+     - register write of that address
+     - 0.0%
+   * - u_regs
+     - u_cg_coef_write
+     - coef_index, coef_part, coef_wdata (29)
+     - COEF write
+     - 0.0%
+   * - u_apb
+     - u_cg_prdata
+     - prdata (32)
+     - local answer or bridge return
+     - 12.7%
+   * - u_apb
+     - u_cg_request
+     - bridge_addr, bridge_write, bridge_wdata (39), no reset
+     - start_bridge, low in reset
+     - 12.7%
+   * - u_capture
+     - u_cg_window
+     - drv_first, fb_first (33)
+     - arm
+     - 0.0%
+   * - u_capture
+     - u_cg_count, u_cg_drv_next, u_cg_fb_next
+     - count (17), drive and feedback write addresses (9, 9)
+     - capture running, and its own window
+     - 0.9%, 0.5%, 0.5%
+   * - u_fit
+     - u_cg_update, u_cg_settings, u_cg_linv
+     - update and sample counters (18), lambda_q and gnorm_q (48), linv (24)
+     - fit start, update end, or the reciprocal's result
+     - 0.2%, 0.0%, 0.0%
+   * - u_fit
+     - u_cg_drive_word, u_cg_fwd_word, u_cg_p_word
+     - capture and matrix read words (32, 32, 64)
+     - the read's data cycle
+     - 0.2%, 0.4%, 20.4%
+   * - u_fit
+     - g_u, g_pi, g_h, g_w (u_cg_*_i, u_cg_*_q for each of 6 words), g_a (u_cg_a, u_cg_a2 for each tap), u_cg_e_i, u_cg_e_q, u_cg_ep_i, u_cg_ep_q, u_cg_q
+     - one 24-bit word each (57 gates)
+     - the MAC result for that word, and for w a COEF write
+     - 0.2% each
+   * - u_fit
+     - u_cg_write, u_cg_p_hold, u_cg_p_next, u_cg_p_prev
+     - matrix write address and data (70), pivot and neighbour words (32, 16, 32)
+     - matrix write or the result for that word
+     - 4.6%, 3.3%, 0.4%, 0.4%
+   * - u_fit
+     - g_fifo (u_cg_fifo_word for each slot)
+     - refill FIFO words (2 x 64)
+     - push into that slot
+     - 0.2%
+   * - u_fit.u_divider
+     - u_cg_divisor, u_cg_division
+     - divisor (24), remainder, quotient, steps and busy (55)
+     - start, and start or busy
+     - 0.2%, 5.5%
+   * - u_mbist
+     - u_cg_trail
+     - trail (14)
+     - not held, or clear
+     - 0.0% (every cycle of a test)
+
+That gives 88 gates over 2,300 bits, the 90 banks that qualify in record 020
+with banks of equal enable under one gate. The MAC's stages (77.6%), the fill
+and acknowledge counters of the refill (76%, because they clear in every cycle
+outside a refill) and every bank under 8 bits keep their hold logic.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate sits upstream of its bank in the tree, so its enable has the period
+less the uncertainty (0.26 ns), less the insertion from the gate's clock pin to
+its registers (about 0.3 to 0.5 ns for the gate and one level of leaf buffers)
+and less the gate's setup (0.1 to 0.3 ns at the slow corner): about 7.6 ns
+against 8.4 ns for a register. Every enable but those of u_apb and of
+u_capture's counters comes from registers through a few gates. Each gate is
+placed beside its bank, and the clock stage stops if an enable has less than
+the hand-off margin of 0.10 ns at the slow corner after the tree.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from RTL with the new gates as sinks of clk_core. Leaves take
+at most six sinks, so that every leaf has room for a macro's two clock pins
+under the fanout limit of 8. Both A_CLK and A_BIST_CLK of each macro are taken
+off the net before the tree is built and joined together to the nearest leaf of
+the macro's own clock (clk_core, or the fit clock for u_pmat) that has at most
+six other sinks. The tree is then evened out with the macros on it. The
+insertion of every clk_core register must stay within release 1.3's 1.06 to
+1.49 ns at the slow corner, measured on the routed layout with the kit's views
+and 12% more wire capacitance.
+
+Reset pins that synthesis puts behind a pair of inverters, where the core reset
+also feeds the gates' enables, are moved back onto the reset tree's root before
+the tree is built, so that the tree reaches every register.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The baseline is release 1.3's sources through the base flow in release 1.3's
+die (run record 019): 699,812 um2 of cells (53.4%) and 29.847 mW at the
+workload. Gating the qualifying banks removes about 38,264 um2 of hold logic
+and costs a gate (30.84 um2) and about one clock buffer (23.59 um2) a bank,
+which leaves about 33,366 um2. The gated registers' clock pins, their clock
+wires and their hold logic draw about 7.48 mW less while their gates are shut
+(run record 020). The goals keep half of the area estimate and 60% of the power
+estimate: at most 683,100 um2 of cells and 25.36 mW. Utilization must be 53% or
+less, so that what is recovered stays in the slot as room for later changes.
+
+Proof
+~~~~~
+
+The locked bench cannot show that a gate's enable holds every condition under
+which its bank changes, since an enable term missing from a gate can pass it.
+Release 2.0's RTL is therefore proved against release 1.3's, with registers
+matched by name. Each gated bank's enable must equal release 1.3's condition
+for leaving the hold path, with the reset, and every next-state function must
+be equal. The proof holds scan_en low, because the scan path is not in the RTL.
+An unproved point is a listed miss, and release 1.3 stays the hand-off while
+one stands.
