@@ -158,3 +158,6 @@ include tools/sim_capture_clear.mk
 include gated/gated.mk
 include gated/measure/measure.mk
 include tools/sim_gated_measure.mk
+include gated/layout_checks.mk
+include tools/sim_gated.mk
+include gated/proof/proof.mk

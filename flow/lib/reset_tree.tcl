@@ -101,10 +101,83 @@ proc reset_tree_buffer {name group {at {}}} {
 
 # fanout tree from a synchronizer's bypass mux to every reset pin and gate that it drives
 # every level holds groups of at most eight, the kit's fanout limit
+# reset pins that synthesis hung behind a pair of inverters, where the reset also feeds logic, go back onto the root
+# only walks that start at an inverter on the root are followed, so a root with buffers alone is left as it was
+proc reset_tree_fold_inverters {root} {
+  set moved 0
+  set pending {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [list [$iterm getInst] 1]
+    }
+  }
+  set cells {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry inst inverted
+    lappend cells $inst
+    set net [[reset_tree_output $inst] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        lappend pending [list $load [expr {!$inverted}]]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend pending [list $load $inverted]
+      } elseif {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        if {$inverted} {
+          fail "[$load getName] takes the reset inverted"
+        }
+        $iterm disconnect
+        $iterm connect $root
+        incr moved
+      }
+    }
+  }
+
+  # cells left driving nothing, from the far end back
+  foreach inst [lreverse $cells] {
+    set net [[reset_tree_output $inst] getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  if {$moved > 0} {
+    puts "reset tree: $moved reset pins moved from behind inverters onto [$root getName]"
+  }
+}
+
+proc reset_tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  fail "[$inst getName] has no output"
+}
+
 proc build_reset_tree {path name} {
   set block [ord::get_db_block]
   set mux [reset_tree_mux $path]
   set root [[$mux findITerm X] getNet]
+  $root setDoNotTouch 0
+  reset_tree_fold_inverters $root
   lassign [reset_tree_loads $root] sinks buffers
 
   # old buffering out, sinks off the root
