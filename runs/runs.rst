@@ -83,3 +83,7 @@ Records:
 * 020-release-2.0-measurement.rst: release 1.3's register banks, their hold
   logic, their loading on the workload and the baseline's power by unit, the
   estimate of what gating recovers and the goals taken from it
+* 021-release-2.0-cascaded-gates.rst: the first gated layout, with the new
+  gates behind their unit's gate: the reset pins behind an inverter pair, area
+  and power well inside their goals, and the whole clock tree 0.6 ns late
+  because the deepest branch held two gates in series

@@ -80,6 +80,34 @@ proc clock_roots {} {
   return $roots
 }
 
+# each gate beside its bank, at the middle of the registers that it clocks, then legalized
+# placement puts a gate between its enable logic and its bank, up to a few hundred microns from the bank
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach found [clock_nets [[$inst findITerm GCLK] getNet]] {
+    foreach iterm [[lindex $found 0] getITerms] {
+      if {[$iterm isInputSignal] && [is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [center [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
 # sram clock pins off the tree
 # both ports of each macro leave the net, or the tree builder would give the self-test's clock pins a tree of their own
 set sram_clocks {}
