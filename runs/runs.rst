@@ -87,3 +87,7 @@ Records:
   gates behind their unit's gate: the reset pins behind an inverter pair, area
   and power well inside their goals, and the whole clock tree 0.6 ns late
   because the deepest branch held two gates in series
+* 022-release-2.0-clock-tree.rst: the gates on clk_core, still 0.17 ns late;
+  trials of the clock stage, and the choice of a 150 ps skew bound with the
+  root one size down, which puts every clk_core pin inside release 1.3's
+  window

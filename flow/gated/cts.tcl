@@ -129,7 +129,7 @@ foreach inst [$block getInsts] {
 # trees
 # leaves of six leave room for a macro's two clock pins under the kit's fanout limit of eight
 # the tree builder fills every leaf to the clustering size, so a larger one leaves no leaf with room
-source tools/hooks/cts.tcl
+source tools/hooks/gated_cts.tcl
 clock_tree_synthesis -sink_clustering_size $macro_room {*}$tree_options
 
 # buffered leaves under every gate
@@ -198,6 +198,22 @@ foreach entry $sram_clocks {
   puts [format "cts: %s A_CLK and A_BIST_CLK on %s beside %d sinks, %.1f um from its driver" \
     [$inst getName] [$leaf getName] $loads [expr {double($distance) / $dbu}]]
 }
+
+# the root buffer one size down
+# at 150 ps the tree ends early: its routed arrivals spread over 1.03 to 1.38 ns, 30 ps under release 1.3's earliest (run 022)
+# a root of sg13g2_buf_8 moves every clk_core sink about 70 to 90 ps later, inside release 1.3's 1.06 to 1.49 ns
+set roots {}
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend roots [$iterm getInst]
+  }
+}
+if {[llength $roots] != 1 || [[[lindex $roots 0] getMaster] getName] ne "sg13g2_buf_16"} {
+  error "cts: clk_core drives [llength $roots] cells, where one root sg13g2_buf_16 was expected"
+}
+set root_buffer [lindex $roots 0]
+$root_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+puts "cts: root buffer [$root_buffer getName] now sg13g2_buf_8"
 
 # port budgets against the built tree
 set ::clock_tree_built 1
