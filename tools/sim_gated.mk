@@ -76,3 +76,22 @@ gated-reset-x-cases: $(GATED_SOURCES)
 		status=$$?; $(call case_result,$$dir/sim.log,reset-x-mbist); \
 	done; \
 	exit $$((failures > 0))
+
+# the fault bench and the four-state reset check on the synthesized and the final netlist
+# (the package comes from the rtl, since the benches import it)
+GATED_NETLISTS := synth:$(GATED_LAYOUT)/synth/tenino_dpd.v final:$(GATED_LAYOUT)/5_final.v
+
+.PHONY: gated-faults-netlist gated-reset-x-netlist
+
+gated-faults-netlist: MBIST_FAULT_BENCH = $(GATED_FAULT_BENCH)
+gated-faults-netlist: MODEL_SIM += --threads $(GATED_SIM_THREADS)
+gated-faults-netlist: $(GATED_SOURCES) $(GATED_LAYOUT)/synth/tenino_dpd.v $(GATED_LAYOUT)/5_final.v
+	$(call fault_runs,$(GATED_DIR)/rtl/tenino_dpd_pkg.sv $(GATED_LAYOUT)/synth/tenino_dpd.v,$(GATED_SIM_LOGS)/faults/synth,gated-faults-netlist synth)
+	$(call fault_runs,$(GATED_DIR)/rtl/tenino_dpd_pkg.sv $(GATED_LAYOUT)/5_final.v,$(GATED_SIM_LOGS)/faults/final,gated-faults-netlist final)
+
+gated-reset-x-netlist: $(GATED_SOURCES) $(GATED_LAYOUT)/synth/tenino_dpd.v $(GATED_LAYOUT)/5_final.v
+	@for entry in $(GATED_NETLISTS); do \
+		dir=$(GATED_SIM_LOGS)/reset_x/$${entry%%:*}; mkdir -p $$dir; \
+		$(GATED_SIM) --top reset_x_mbist_tb checks/reset_x_mbist.sv $(GATED_DIR)/rtl/tenino_dpd_pkg.sv $${entry#*:} > $$dir/sim.log 2>&1; \
+		status=$$?; $(call sim_result,$$dir/sim.log,reset-x-mbist) || exit 1; \
+	done
