@@ -130,11 +130,13 @@ ci-flow: place
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release judges the release bars
 # release 1.1 first, then the memory self-test change on its database
 # then release 1.2's self-test change on it, and release 1.3's metal-only change on that; each runs whatever the one before gave
+# and release 2.0, built from rtl in release 1.3's slot
 signoff: gds power-sources scan-shift scan-shift-cases routed-checks
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) mbist-signoff || status=1; \
 	$(MAKE) capture-clear-signoff || status=1; \
+	$(MAKE) gated-signoff || status=1; \
 	exit $$status
 
 # static drop at the least feed that the chip may give, in a folder of its own
@@ -160,4 +162,5 @@ include gated/measure/measure.mk
 include tools/sim_gated_measure.mk
 include gated/layout_checks.mk
 include tools/sim_gated.mk
+include tools/mutants_gated.mk
 include gated/proof/proof.mk

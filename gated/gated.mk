@@ -87,3 +87,14 @@ endif
 .PHONY: gated-baseline-signoff
 gated-baseline-signoff: gated-baseline
 	signoff run signoff/tenino_dpd_baseline.toml --only placement,electrical,slack,clocks,power --out build/signoff/tenino_dpd-baseline
+
+# the final netlist proved equal to the gated rtl
+.PHONY: gated-equiv-final
+gated-equiv-final: gated-final
+	$(MAKE) $(GATED_ENV) EQUIV_NETLIST=$(GATED_LAYOUT)/5_final.def EQUIV_DIR=$(GATED_LAYOUT)/equiv_final equiv
+
+# release 2.0's sign-off, after release 1.3's, with the same arguments, and every own check of its layout and sources first
+gated-signoff: gated-final gated-picture gated-routed-checks gated-layout-checks gated-layout-cases gated-handoff \
+		gated-equiv-final gated-proof gated-proof-cases gated-reset-x gated-reset-x-cases gated-reset-x-netlist \
+		gated-faults gated-faults-cases gated-faults-netlist
+	signoff run signoff/tenino_dpd_gated.toml $(SIGNOFF_ARGS)
