@@ -61,6 +61,7 @@ $(TRIAL_DIR)/taps%/counts.txt: $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs one level down
 EQUIV_DIR = $(BUILD_DIR)/equiv
 EQUIV_NETLIST ?= $(BUILD_DIR)/2_place.def
+EQUIV_JOB ?= tools/equiv.yaml
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
 	rm -rf $(EQUIV_DIR)
@@ -71,7 +72,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
 	NETLIST=$(EQUIV_NETLIST) OUT=$(EQUIV_DIR)/in/net.v $(PNR) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
 		|| { tail -30 equiv.log; exit 1; }
 	tail -5 $(EQUIV_DIR)/equiv.log
