@@ -113,6 +113,7 @@ foreach {path name bound} $trees {
   set buffers 0
   set depth 1
   set foreign 0
+  set inverted {}
   set level [list [output_net $mux]]
   while {[llength $level] > 0} {
     set next {}
@@ -127,7 +128,11 @@ foreach {path name bound} $trees {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        if {[string match sg13g2_inv_* $master]} {
+          # an inverter is a logic load of the tree (the gates' enables take the reset), and no reset pin may stand behind it
+          lappend sinks [list $iterm $depth]
+          lappend inverted $inst
+        } elseif {[string match sg13g2_buf_* $master]} {
           incr buffers
           if {![string match ${name}_* [$inst getName]]} {
             incr foreign
@@ -147,6 +152,31 @@ foreach {path name bound} $trees {
   }
   if {$foreign > 0} {
     lappend problems "$foreign buffers below the mux are not the tree's"
+  }
+  set hidden 0
+  set pending {}
+  foreach inst $inverted {
+    lappend pending [output_net $inst]
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend pending [output_net [$iterm getInst]]
+      } elseif {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        incr hidden
+      }
+    }
+  }
+  if {$hidden > 0} {
+    lappend problems "$hidden reset pins stand behind an inverter off the tree"
   }
   if {$depth > [dict get $bound depth]} {
     lappend problems "$depth cells in series, at most [dict get $bound depth]"

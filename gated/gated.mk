@@ -65,8 +65,9 @@ gated-checks: gated-place
 	$(MAKE) $(GATED_ENV) checks
 
 # the placed netlist proved equal to the gated rtl
+# the gated registers need the resets named, or the checker finds no relation between the two designs' registers
 gated-equiv: gated-place
-	$(MAKE) $(GATED_ENV) equiv
+	$(MAKE) $(GATED_ENV) EQUIV_JOB=tools/equiv_gated.yaml equiv
 
 # routed targets that sign-off does not measure, and scan shift through every chain
 gated-routed-checks: gated-final
@@ -91,7 +92,7 @@ gated-baseline-signoff: gated-baseline
 # the final netlist proved equal to the gated rtl
 .PHONY: gated-equiv-final
 gated-equiv-final: gated-final
-	$(MAKE) $(GATED_ENV) EQUIV_NETLIST=$(GATED_LAYOUT)/5_final.def EQUIV_DIR=$(GATED_LAYOUT)/equiv_final equiv
+	$(MAKE) $(GATED_ENV) EQUIV_JOB=tools/equiv_gated.yaml EQUIV_NETLIST=$(GATED_LAYOUT)/5_final.def EQUIV_DIR=$(GATED_LAYOUT)/equiv_final equiv
 
 # release 2.0's sign-off, after release 1.3's, with the same arguments, and every own check of its layout and sources first
 gated-signoff: gated-final gated-picture gated-routed-checks gated-layout-checks gated-layout-cases gated-handoff \

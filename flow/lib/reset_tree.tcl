@@ -102,13 +102,26 @@ proc reset_tree_buffer {name group {at {}}} {
 # fanout tree from a synchronizer's bypass mux to every reset pin and gate that it drives
 # every level holds groups of at most eight, the kit's fanout limit
 # reset pins that synthesis hung behind a pair of inverters, where the reset also feeds logic, go back onto the root
-# only walks that start at an inverter on the root are followed, so a root with buffers alone is left as it was
+# only walks from an inverter below the root or its buffers are followed, so a tree of buffers alone is left as it was
 proc reset_tree_fold_inverters {root} {
   set moved 0
   set pending {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend pending [list [$iterm getInst] 1]
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        lappend pending [list [$iterm getInst] 1]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        set output [[reset_tree_output [$iterm getInst]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
     }
   }
   set cells {}
