@@ -78,7 +78,8 @@ gated-reset-x-cases: $(GATED_SOURCES)
 	exit $$((failures > 0))
 
 # the fault bench and the four-state reset check on the synthesized and the final netlist
-# (the package comes from the rtl, since the benches import it)
+# (the package comes from the rtl, since the benches import it; the netlists' reset check is release 1.1's, through the ports,
+# since the self-test pins that checks/reset_x_mbist.sv watches lie inside the design's hierarchy, which a flat netlist lacks)
 GATED_NETLISTS := synth:$(GATED_LAYOUT)/synth/tenino_dpd.v final:$(GATED_LAYOUT)/5_final.v
 
 .PHONY: gated-faults-netlist gated-reset-x-netlist
@@ -92,6 +93,6 @@ gated-faults-netlist: $(GATED_SOURCES) $(GATED_LAYOUT)/synth/tenino_dpd.v $(GATE
 gated-reset-x-netlist: $(GATED_SOURCES) $(GATED_LAYOUT)/synth/tenino_dpd.v $(GATED_LAYOUT)/5_final.v
 	@for entry in $(GATED_NETLISTS); do \
 		dir=$(GATED_SIM_LOGS)/reset_x/$${entry%%:*}; mkdir -p $$dir; \
-		$(GATED_SIM) --top reset_x_mbist_tb checks/reset_x_mbist.sv $(GATED_DIR)/rtl/tenino_dpd_pkg.sv $${entry#*:} > $$dir/sim.log 2>&1; \
-		status=$$?; $(call sim_result,$$dir/sim.log,reset-x-mbist) || exit 1; \
+		$(GATED_SIM) --top reset_x_tb checks/reset_x.sv $${entry#*:} > $$dir/sim.log 2>&1; \
+		status=$$?; $(call sim_result,$$dir/sim.log,reset-x) || exit 1; \
 	done
