@@ -1501,6 +1501,15 @@ insertion of every clk_core register must stay within release 1.3's 1.06 to
 1.49 ns at the slow corner, measured on the routed layout with the kit's views
 and 12% more wire capacitance.
 
+Each gate is moved to the middle of the registers that it clocks before the
+tree is built. The tree's skew is bounded at 150 ps rather than release 1.1's
+50 ps. At 50 ps the tree builder pads every free branch to the deepest gated
+one (a gate reached at 0.96 ns, then a root buffer and a leaf buffer of its
+own), and clk_core arrived at 1.23 to 1.67 ns. At 150 ps the tree has nine
+levels and its arrivals spread over 0.35 ns, 30 ps under release 1.3's
+earliest, so the root buffer is one size smaller (sg13g2_buf_8), which moves
+every clk_core sink about 80 ps later (run record 022).
+
 Reset pins that synthesis puts behind a pair of inverters, where the core reset
 also feeds the gates' enables, are moved back onto the reset tree's root before
 the tree is built, so that the tree reaches every register.

@@ -95,7 +95,15 @@ gated-equiv-final: gated-final
 	$(MAKE) $(GATED_ENV) EQUIV_JOB=tools/equiv_gated.yaml EQUIV_NETLIST=$(GATED_LAYOUT)/5_final.def EQUIV_DIR=$(GATED_LAYOUT)/equiv_final equiv
 
 # release 2.0's sign-off, after release 1.3's, with the same arguments, and every own check of its layout and sources first
-gated-signoff: gated-final gated-picture gated-routed-checks gated-layout-checks gated-layout-cases gated-handoff \
-		gated-equiv-final gated-proof gated-proof-cases gated-reset-x gated-reset-x-cases gated-reset-x-netlist \
-		gated-faults gated-faults-cases gated-faults-netlist
-	signoff run signoff/tenino_dpd_gated.toml $(SIGNOFF_ARGS)
+# a failing own check is reported and the rest still run, sign-off included, and the target fails at the end
+GATED_OWN_CHECKS := gated-picture gated-routed-checks gated-layout-checks gated-layout-cases gated-handoff gated-equiv-final \
+	gated-proof gated-proof-cases gated-reset-x gated-reset-x-cases gated-reset-x-netlist gated-faults gated-faults-cases \
+	gated-faults-netlist gated-enable-mutants gated-enable-mutants-cases gated-extra-bench
+
+gated-signoff: gated-final
+	status=0; \
+	for check in $(GATED_OWN_CHECKS); do \
+		$(MAKE) $$check || { echo "FAIL gated-signoff: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/tenino_dpd_gated.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

@@ -31,6 +31,23 @@ tenino_dpd-capture_clear,setup_slack_ns,0.189515
 tenino_dpd-capture_clear,synth_cells,38895
 tenino_dpd-capture_clear,timed_endpoints,29028
 tenino_dpd-capture_clear,wire_length_um,3.39683e+06
+tenino_dpd-gated,bench_fit_cycles,90433
+tenino_dpd-gated,bench_latency_cycles,9
+tenino_dpd-gated,bench_mbist_cycles,10248
+tenino_dpd-gated,cell_area_um2,674238
+tenino_dpd-gated,core_area_um2,2.20278e+06
+tenino_dpd-gated,die_area_um2,2.28614e+06
+tenino_dpd-gated,excepted_endpoints,9558
+tenino_dpd-gated,exceptions,22
+tenino_dpd-gated,hold_slack_ns,0.061968
+tenino_dpd-gated,max_delays_ns,76.085
+tenino_dpd-gated,multicycles,0
+tenino_dpd-gated,period_ns,8.695
+tenino_dpd-gated,power_mw,22.1897
+tenino_dpd-gated,setup_slack_ns,0.330657
+tenino_dpd-gated,synth_cells,34420
+tenino_dpd-gated,timed_endpoints,29204
+tenino_dpd-gated,wire_length_um,3.14762e+06
 tenino_dpd-mbist,bench_fit_cycles,90433
 tenino_dpd-mbist,bench_latency_cycles,9
 tenino_dpd-mbist,bench_mbist_cycles,10248
