@@ -303,3 +303,105 @@ through their neighbouring capacitance and move 1,005 clock sinks by up to
 the bench's healthy run. C4, the interface specification's START row with
 CAP_GOOD. C5, the spare check passing with the three used cells listed and
 failing on a used cell left off the list and on a listed cell left tied.
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0, which puts the rarely loaded register banks of release
+1.3 behind clock gates of their own, was reviewed with the requirements, the
+plans and the released project before any design work began. A plan for a
+125 MHz grade had been reviewed before it and withdrawn. Its findings G1, G2
+and G4 concern a faster grade only. G3 and G5 apply to any build from RTL in
+release 1.3's slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The table self-test compare cannot move to the S4 registers, because S4
+       holds the reset gains during a test.
+     - serious
+     - Applies only to a faster grade. Release 2.0 keeps release 1.3's
+       compare at the pins and its clock.
+     - not applicable at 115 MHz
+   * - G2
+     - At a 2:5 clock ratio the locked bench loses its exact self-test count
+       and its phase sweep.
+     - serious
+     - Applies only to a faster grade. Release 2.0 runs at 8.695 ns, where the
+       bench's searches are placed as for release 1.3.
+     - not applicable at 115 MHz
+   * - G3
+     - Release 1.3 fills its slot at 53% and leaves about 1,400 um2, so a
+       change that adds area does not fit.
+     - serious
+     - Release 2.0 recovers area at the same function and leaves it in the
+       slot. Utilization stays at 53% or less in release 1.3's outline.
+     - the utilization check on the routed layout and the goal on cell area
+   * - G4
+     - The self-test controller's path fails at 8 ns on the plan's own
+       figures.
+     - serious
+     - Applies only to a faster grade. At 8.695 ns the path keeps release
+       1.3's margin.
+     - not applicable at 115 MHz
+   * - G5
+     - A tree built from RTL separates A_BIST_CLK from A_CLK: the base clock
+       stage takes only A_CLK off the net, and the six A_BIST_CLK pins get a
+       tree of their own.
+     - serious
+     - Release 2.0's clock stage takes both pins off before the tree, and
+       joins them to one leaf of the macro's clock with at most six other
+       sinks.
+     - the macro clock check on the routed layout, and its failing case on
+       the baseline's layout, where the pins are apart
+   * - R1
+     - A new gate shut during reset leaves its bank at its power-up value,
+       since the core reset synchronizer is low from time 0 and gives no edge.
+     - serious
+     - Every new enable takes the domain's reset. The bridge words without a
+       reset take none, and their enables are low in reset.
+     - the proof of each enable with reset, the locked bench's reset-value
+       checks, and a two-state run of the bench
+   * - R2
+     - A gate opened by test_mode overwrites its bank during the bench's
+       traffic in test mode.
+     - serious
+     - The test enable is scan_en alone.
+     - the locked bench's test-mode runs, and the proof with scan_en low
+   * - R3
+     - The baseline and the die rule start from release 1.3's figures after
+       the self-test change's downsizing, and the rule gives a die over the
+       locked area that moves every pin.
+     - serious
+     - The baseline is release 1.3's sources through the base flow in release
+       1.3's die. Release 2.0 keeps that outline, pins and straps under a
+       frozen table.
+     - run record 019, and the frozen check against release 1.3's final DEF
+   * - R4
+     - The self-test's fault bench finds clock gates by name, and a new gate
+       named u_cg_fit_... gives it a third match.
+     - serious
+     - No new gate's instance path contains u_cg_fit or u_cg_mbist, and the
+       four unit gates keep their names and enables.
+     - the fault bench on the RTL and on both netlists
+   * - R5
+     - Nothing proves the new enables equal to the hold conditions that they
+       replace, and the locked bench once missed an enable term.
+     - serious
+     - Release 2.0's RTL is proved against release 1.3's with registers
+       matched by name, and each gate-enable mutant must be caught.
+     - ``make gated-proof`` and its failing case, and the gate-enable mutants
+   * - R6
+     - Leaves of eight have no room for both SRAM clock pins: a leaf of seven
+       flops with both pins has nine loads.
+     - minor
+     - The clock stage clusters at six, and each macro's two pins join a leaf
+       with at most six other sinks.
+     - the macro clock check, and the tree's leaf count in the clock stage

@@ -76,7 +76,9 @@ gated-routed-checks: gated-final
 gated-handoff: gated-final
 	$(MAKE) $(GATED_ENV) $(GATED_AS_BUILT) handoff
 
+# drawn again each time, since the final files are taken as built and the picture's rule goes by dates
 gated-picture: gated-final
+	rm -f $(GATED_LAYOUT)/5_final.png
 	$(MAKE) $(GATED_ENV) $(GATED_AS_BUILT) picture
 
 # release 2.0's views join release 1.1's

@@ -91,3 +91,7 @@ Records:
   trials of the clock stage, and the choice of a 150 ps skew bound with the
   root one size down, which puts every clk_core pin inside release 1.3's
   window
+* 023-release-2.0-signoff.rst: release 2.0's layout, the reset-tree check's
+  inverter, the whole sign-off (SIGNOFF PASS), the own checks, the tables
+  against the baseline and release 1.3, and the equivalence of the final
+  netlist left undecided
