@@ -405,3 +405,21 @@ release 1.3's slot.
      - The clock stage clusters at six, and each macro's two pins join a leaf
        with at most six other sinks.
      - the macro clock check, and the tree's leaf count in the clock stage
+
+The runs named there gave, on release 2.0's layout (run records 019 to 023):
+G3, utilization 52.2% by the project's check (the baseline 53.4%) and
+674,238 um2 of cells against the goal of 683,100 um2. G5, both clock pins of
+all six macros on one leaf with room on the routed layout, and the check
+failing on the baseline's layout, where they stand on different nets. R1,
+the proof of all 88 enables with the reset term and the locked bench's
+reset-value checks passing; a two-state run of the bench caught a reset term
+removed from one word's gate but not from another's, so the proof is the check
+that covers it. R2, the locked bench's test-mode runs passing with test
+enables of scan_en alone. R3, the baseline of record 019 and the frozen check
+passing against release 1.3's final DEF. R4, the fault bench passing on the
+RTL and both netlists with no new gate named u_cg_fit or u_cg_mbist. R5,
+``PASS gated-proof: 299 registers, 88 gated banks proved``, its case with the
+synchronous clear taken out of u_cg_trail's enable named, and 192 of 211
+gate-enable mutants caught by the locked bench, 11 more by the project's extra
+bench and 8 that change no port listed with their reasons. R6, 872 leaves of
+at most eight sinks.

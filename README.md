@@ -17,6 +17,12 @@ refused until a new capture has been made, as a metal-only change: three spare
 cells that release 1.1 placed are wired in on release 1.2's routed database,
 and no cell is added, removed, moved or resized.
 
+Release 2.0 is release 1.3's function built again from RTL in release 1.3's
+slot, with the rarely loaded register banks behind 88 clock gates of their own
+and without their hold logic: 25,574 um2 of cells and 7.66 mW at the workload
+less than a build of release 1.3's sources through the same flow. Release 1.3
+stays the hand-off (section Release 2.0).
+
 ![layout of tenino_dpd, release 1.3, used spares ringed in red and rerouted wires in yellow](runs/layout.png)
 
 ## Targets and results
@@ -55,6 +61,33 @@ figures, unless the row names another source. Release 1.2's figures are those of
 | scan chains, resets | 8 chains, no unknown control output after reset, self-test pins low | `make capture-clear-checks` (scan shift), `make reset-x-capture-clear` pass | met |
 | cell count | about 29,000 (estimate) | 36,804 logic cells in release 1.1, 47,477 instances with the self-test, unchanged by release 1.3 | planned size corrected to the measured one |
 
+### Release 2.0
+
+Every figure comes from the whole sign-off of release 2.0's layout, record 023
+(`runs/023-release-2.0-signoff.rst`, `signoff/tenino_dpd_gated.toml`, layout
+flow and sources of commit 4c05a65), unless the row names another source. The
+baseline is release 1.3's sources through the same base flow in the same die
+(record 019).
+
+| target | required | measured (release 2.0) | status |
+| --- | --- | --- | --- |
+| clk_core at the slow corner, 5% OCV, 0.26 ns uncertainty | 115 MHz (8.695 ns) | setup +0.331 ns | met |
+| hold at the slow and fast corners | >= 0 | +0.062 ns | met |
+| function | release 1.3's: the locked bench unchanged, with the fault bench | 12 of 12 runs and 6 memories, on the RTL and both netlists; fit 90,433 cycles, self-test 10,248, latency 9 | met |
+| proof against release 1.3 | every gated bank's enable against its hold condition with reset, every next state equal | `PASS gated-proof: 299 registers, 88 gated banks proved` | met |
+| final netlist against the RTL by the equivalence checker | proved | undecided after 790 s and 1,012 s (the placed netlist proves); sign-off's equiv and rtl pass | open, `signoff/pending` |
+| cell area | goal <= 683,100 um2 (half the estimate of record 020) | 674,238 um2 (baseline 699,812, release 1.3 690,054) | met |
+| power at the workload | goal <= 25.36 mW (60% of the estimate) | 22.19 mW (baseline 29.85) | met |
+| utilization by the project's script | <= 53% | 52.2% | met |
+| outline, pins, pin order | release 1.3's, frozen against its final DEF | pass | met |
+| clk_core insertion, every register and macro pin | within 1.06 to 1.49 ns at the slow corner | 1.10 to 1.48 ns | met |
+| clock leaves | <= 8 sinks; each macro's A_CLK and A_BIST_CLK on one leaf with <= 6 others | 872 leaves, all six macros | met |
+| gates | beside their bank, enable with the hand-off margin | 92 gates pass (`make gated-layout-checks`) | met |
+| bit slices, scan, spares, reset tree | <= 2 um; 8 chains shift; release 1.1's spare set; 6 cells in series | 0.00 um; 8 chains; 456 spares; 6 | met |
+| setup on the kit's Liberty at the hand-off read-back | >= +0.10 ns | +0.17 ns (hold +0.19 ns) | met |
+| gate-enable mutants | each caught by the locked bench | 192 of 211; 11 more by the extra bench; 8 listed as changing no port | open in part, see below |
+| DRC, LVS, IR drop | as release 1.3 | pass | met |
+
 ## What is closed and what is open
 
 Release 1.3 is signed off at a release. In a clean checkout of commit
@@ -80,7 +113,31 @@ row in `signoff/pending` was tried again and stays open (section Release 1.2).
 `make signoff` therefore ends with an error, after running all three
 configurations.
 
-Still listed:
+Release 2.0 passes its whole sign-off (SIGNOFF PASS, 30 checks, record 023)
+and every project check but one. The equivalence checker does not decide its
+final netlist against its RTL within its budget, which leaves a row in
+`signoff/pending`, and by the release's own rule that keeps release 1.3 as the
+hand-off. The release run of `make signoff` with all four releases is record
+024. Release 2.0's open items:
+
+* The final netlist's equivalence with the RTL is undecided (see the table).
+  The same job proves the placed netlist, and sign-off's equiv and rtl checks
+  pass on the final one.
+* The locked bench misses 19 of 211 gate-enable mutants. The project's extra
+  bench (`gated/tb/tenino_dpd_gated_tb.sv`) catches 11. Eight stuck-open
+  mutants change nothing at the ports by the reasons in
+  `gated/mutants/equivalent.tsv`, which were reasoned, not proved; the proof
+  names each of those banks.
+* The area recovered at layout (25,574 um2 against the baseline, 3.7%) is
+  under the estimate of 33,366 um2: the tree and the repairs put back part of
+  the 37,600 um2 that synthesis removed.
+* The clock tree's skew is bounded at 150 ps instead of 50 ps and its root is
+  one size smaller, so that its arrivals fit release 1.3's window; they stand
+  10 ps under its top (record 022).
+* The measurement's hold-logic count, loading monitor and power by unit carry
+  the weaknesses listed in record 020.
+
+Still listed for releases 1.1 to 1.3:
 
 * Release 1.3 moved clock arrivals although no clock wire changed: the new
   legs run beside held wires, whose extracted capacitance grows. 1,005 of 4,641
@@ -125,6 +182,34 @@ RTL freeze: release 1.1's `rtl/`, `constraints/` and `tb/` and release 1.2's
 `eco/mbist/` patches, modules and constraints are locked. Release 1.3's changes
 are the patches in `eco/capture_clear/`, which make applies to copies of
 release 1.2's patched sources under `build/capture_clear/`.
+
+## Release 2.0
+
+Release 2.0 is built from release 1.3's assembled sources with
+`gated/rtl.patch` on them, in `build/gated/`, through the base flow with its
+own clock stage (`flow/gated/cts.tcl`) in release 1.3's die. `make signoff`
+builds it after releases 1.1 to 1.3 (`make gated-signoff`: the layout, the
+picture, the routed checks, the clock, gate and macro checks with their
+failing cases, the hand-off views, the equivalence of the final netlist, the
+proof against release 1.3 and its failing case, the four-state reset check
+and the fault bench on the RTL and both netlists, the gate-enable mutants and
+the extra bench, then `signoff/tenino_dpd_gated.toml`), and `make handoff`
+writes its views to `build/gated/layout/handoff/` beside release 1.1's. `make
+gated-baseline` and `make gated-measure` rebuild the baseline and the
+measurement (records 019 and 020).
+
+| change | gain |
+| --- | --- |
+| 88 gates (dpd_clock_gate) over 2,300 bits of banks that load in under half of the workload's cycles, hold logic removed; enables with every load, clear and the domain's reset, the no-reset bridge words shut in reset, test enable scan_en alone | 15,816 um2 and 7.65 mW less than release 1.3, 25,574 um2 and 7.66 mW less than the baseline; 4,475 fewer synthesized cells |
+| the fit engine's, capture unit's and self-test's gates on clk_core with their unit gate's enable folded in (record 022) | no gate behind another; the tree 9 levels instead of 12 |
+| clock stage: gates moved to their banks, both macro clock pins on one leaf of at most six others, skew bound 150 ps, root one size smaller | clk_core at 1.10 to 1.48 ns, inside release 1.3's window; both SRAM clock pins on one net (design review G5) |
+| proof of the gated RTL against release 1.3's, registers matched by name | each enable equal to the hold condition it replaces, with reset |
+| reset tree: inverters on the tree are logic loads, and no reset pin may stand behind one | the check follows the gates' enables, which take the core reset |
+
+The base flow changed in three places to take release 1.3's sources (record
+019), and releases 1.1 to 1.3 rebuild with the same DEFs.
+
+![layout of tenino_dpd, release 2.0](runs/023-layout.png)
 
 ## Release 1.3
 
@@ -214,16 +299,16 @@ the rebuild of its release run after release 1.1 gave SIGNOFF PASS again
 
 ## Layout
 
-| item | release 1.1 (run 010) | release 1.2 (run 012) | release 1.3 (run 017) |
-| --- | --- | --- | --- |
-| die | 3,024.00 x 756.00 um | unchanged | unchanged |
-| core | 3,003.84 x 733.32 um | unchanged | unchanged |
-| standard-cell area | 687,289 um2 | 690,054 um2 | unchanged |
-| macro area | 476,010 um2 (three 512x32, two 256x64, one 64x64) | unchanged | unchanged |
-| instances (without fill) | 47,045 | 47,477 | unchanged |
-| wire length | 3.19 m | 3.39 m | 3.40 m (1,880 um more) |
-| power at the workload | 29.7 mW | 29.8 mW | 29.8 mW |
-| grid | Metal1 rails, Metal5 straps 2 um every 75.6 um, TopMetal1 straps 2.2 um every 75.6 um | unchanged | unchanged |
+| item | release 1.1 (run 010) | release 1.2 (run 012) | release 1.3 (run 017) | release 2.0 (run 023) |
+| --- | --- | --- | --- | --- |
+| die | 3,024.00 x 756.00 um | unchanged | unchanged | unchanged |
+| core | 3,003.84 x 733.32 um | unchanged | unchanged | unchanged |
+| standard-cell area | 687,289 um2 | 690,054 um2 | unchanged | 674,238 um2 |
+| macro area | 476,010 um2 (three 512x32, two 256x64, one 64x64) | unchanged | unchanged | unchanged |
+| instances (without fill) | 47,045 | 47,477 | unchanged | 44,625 placed cells |
+| wire length | 3.19 m | 3.39 m | 3.40 m (1,880 um more) | 3.15 m |
+| power at the workload | 29.7 mW | 29.8 mW | 29.8 mW | 22.2 mW |
+| grid | Metal1 rails, Metal5 straps 2 um every 75.6 um, TopMetal1 straps 2.2 um every 75.6 um | unchanged | unchanged | unchanged |
 
 ## Building and testing
 
@@ -235,7 +320,12 @@ their failing cases, and then for the self-test the sign-off checks lock,
 design, bench and mutants of `signoff/tenino_dpd_mbist.toml` on the patched
 copy, its four-state reset check and the fault bench on each memory, each with
 its failing cases, and the same for release 1.3 with
-`signoff/tenino_dpd_capture_clear.toml` on its own patched copy.
+`signoff/tenino_dpd_capture_clear.toml` on its own patched copy, and for
+release 2.0 the sign-off checks lock, design, bench and mutants of
+`signoff/tenino_dpd_gated.toml`, its four-state reset check, its proof against
+release 1.3, each with its failing case, its flow through placement with the
+placed netlist's equivalence, the early sign-off of that placement and the
+floorplan and scan checks.
 
 `make signoff` builds every stage from a clean checkout to GDS, with the routed
 repair stage (eco) after routing, which also places the spare cells, and runs the whole sign-off and the project's
@@ -263,7 +353,8 @@ Liberty and on sign-off's copy.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow scripts
 platform in `$FLOW_HOME`, OpenROAD, KLayout, Python 3 with pytest and NumPy, the
-installed sign-off command `signoff`, and the synthesis, place-and-route,
+installed sign-off command `signoff`, Yosys and ABC for release 2.0's
+measurement and proof, and the synthesis, place-and-route,
 simulation and equivalence tools that `tools/README.rst` lists with their
 versions.
 
