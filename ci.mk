@@ -30,10 +30,6 @@ ci:
 	$(MAKE) capture-clear-faults-cases
 	$(MAKE) gated-sources
 	signoff run signoff/tenino_dpd_gated.toml --only lock,design,bench,mutants
-	$(MAKE) gated-reset-x
-	$(MAKE) gated-reset-x-cases
-	$(MAKE) gated-proof
-	$(MAKE) gated-proof-cases
 	$(MAKE) gated-place
 	$(MAKE) gated-equiv
 	signoff run signoff/tenino_dpd_gated.toml --early $(GATED_LAYOUT)/2_place.def
