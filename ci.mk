@@ -30,6 +30,7 @@ ci:
 	$(MAKE) capture-clear-faults-cases
 	$(MAKE) gated-sources
 	signoff run signoff/tenino_dpd_gated.toml --only lock,design,bench,mutants
+	$(MAKE) gated-proof
 	$(MAKE) gated-place
 	$(MAKE) gated-equiv
 	signoff run signoff/tenino_dpd_gated.toml --early $(GATED_LAYOUT)/2_place.def

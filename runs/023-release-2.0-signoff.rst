@@ -88,7 +88,8 @@ The equivalence checker did not decide the final netlist against the gated
 RTL. With release 1.1's job it ended INCONCLUSIVE (``no relation between the
 registers was found; name the reset``); with both resets named and held four
 cycles it used up its budget (790 s); with ``race: hold`` and the gates taken
-as enables, 1,012 s; registers paired by name refused the spare and scan
+as enables, 1,012 s; with the first job and a budget of 3,000 s, 2,166 s;
+registers paired by name refused the spare and scan
 flops. The same job with both resets named proves the placed netlist
 against the RTL (``make gated-equiv``, EQUIVALENT, in CI). Sign-off's own
 ``equiv`` (final against synthesized netlist) and ``rtl`` (final netlist

@@ -75,7 +75,7 @@ baseline is release 1.3's sources through the same base flow in the same die
 | hold at the slow and fast corners | >= 0 | +0.062 ns | met |
 | function | release 1.3's: the locked bench unchanged, with the fault bench | 12 of 12 runs and 6 memories, on the RTL and both netlists; fit 90,433 cycles, self-test 10,248, latency 9 | met |
 | proof against release 1.3 | every gated bank's enable against its hold condition with reset, every next state equal | `PASS gated-proof: 299 registers, 88 gated banks proved` | met |
-| final netlist against the RTL by the equivalence checker | proved | undecided after 790 s and 1,012 s (the placed netlist proves); sign-off's equiv and rtl pass | open, `signoff/pending` |
+| final netlist against the RTL by the equivalence checker | proved | undecided after 790 s, 1,012 s and 2,166 s (the placed netlist proves); sign-off's equiv and rtl pass | open, `signoff/pending` |
 | cell area | goal <= 683,100 um2 (half the estimate of record 020) | 674,238 um2 (baseline 699,812, release 1.3 690,054) | met |
 | power at the workload | goal <= 25.36 mW (60% of the estimate) | 22.19 mW (baseline 29.85) | met |
 | utilization by the project's script | <= 53% | 52.2% | met |
@@ -322,10 +322,11 @@ copy, its four-state reset check and the fault bench on each memory, each with
 its failing cases, and the same for release 1.3 with
 `signoff/tenino_dpd_capture_clear.toml` on its own patched copy, and for
 release 2.0 the sign-off checks lock, design, bench and mutants of
-`signoff/tenino_dpd_gated.toml`, its four-state reset check, its proof against
-release 1.3, each with its failing case, its flow through placement with the
-placed netlist's equivalence, the early sign-off of that placement and the
-floorplan and scan checks.
+`signoff/tenino_dpd_gated.toml`, its proof against release 1.3, its flow
+through placement with the placed netlist's equivalence, the early sign-off of
+that placement and the floorplan and scan checks. Release 2.0's four-state
+reset check, and the failing cases of it and of the proof, run in `make
+signoff` only, to keep CI under 20 minutes at four threads.
 
 `make signoff` builds every stage from a clean checkout to GDS, with the routed
 repair stage (eco) after routing, which also places the spare cells, and runs the whole sign-off and the project's
