@@ -95,3 +95,7 @@ Records:
   inverter, the whole sign-off (SIGNOFF PASS), the own checks, the tables
   against the baseline and release 1.3, and the equivalence of the final
   netlist left undecided
+* 024-release-2.0.rst: make signoff --release from a clean checkout of
+  edbdb1b with all four releases: 1.1 and 1.3 pass, 1.2 and 2.0 fail only
+  mutants at a release (design's own bench alone), and 2.0's final-netlist
+  equivalence stays undecided; release 1.3 stays the hand-off

@@ -86,6 +86,7 @@ baseline is release 1.3's sources through the same base flow in the same die
 | bit slices, scan, spares, reset tree | <= 2 um; 8 chains shift; release 1.1's spare set; 6 cells in series | 0.00 um; 8 chains; 456 spares; 6 | met |
 | setup on the kit's Liberty at the hand-off read-back | >= +0.10 ns | +0.17 ns (hold +0.19 ns) | met |
 | gate-enable mutants | each caught by the locked bench | 192 of 211; 11 more by the extra bench; 8 listed as changing no port | open in part, see below |
+| mutants at a release | 26 of 30 by the design's own bench | 25 of 30 (record 024); passes with the extra benches (record 023) | open, `tool:` row |
 | DRC, LVS, IR drop | as release 1.3 | pass | met |
 
 ## What is closed and what is open
@@ -110,16 +111,24 @@ because a test now catches them.
 Release 1.2 (commit 8deb842) is not signed off at a release: in the same run
 tenino_dpd-mbist passed 30 checks and failed mutants (25 of 30), whose `tool:`
 row in `signoff/pending` was tried again and stays open (section Release 1.2).
-`make signoff` therefore ends with an error, after running all three
+`make signoff` therefore ends with an error, after running all four
 configurations.
 
-Release 2.0 passes its whole sign-off (SIGNOFF PASS, 30 checks, record 023)
-and every project check but one. The equivalence checker does not decide its
-final netlist against its RTL within its budget, which leaves a row in
-`signoff/pending`, and by the release's own rule that keeps release 1.3 as the
-hand-off. The release run of `make signoff` with all four releases is record
-024. Release 2.0's open items:
+Release 2.0 is not signed off at a release, and release 1.3 stays the
+hand-off. Its whole sign-off passed without --release (SIGNOFF PASS, 30
+checks, record 023), and so did every project check but one. In the release
+run of all four releases from a clean checkout of edbdb1b (record 024),
+tenino_dpd-gated passed 30 checks and failed mutants at a release, 25 of 30
+by the design's own bench alone (bar 26): four survivors are release 1.1's and
+1.2's, and the fifth, a gate's test enable inverted, is caught by the
+project's extra bench, which counts only outside a release. It stands in
+`signoff/pending` as a `tool:` row, as release 1.2's does. The equivalence
+checker does not decide the final netlist against the RTL, which is a second
+row there. CI passed in a clean clone of 835e7dc in 17 minutes 1 second at four
+threads. Release 2.0's open items:
 
+* Mutants at a release: 25 of 30 by the design's own bench (tool row, record
+  024).
 * The final netlist's equivalence with the RTL is undecided (see the table).
   The same job proves the placed netlist, and sign-off's equiv and rtl checks
   pass on the final one.
