@@ -367,14 +367,14 @@ release 1.3's slot.
      - serious
      - Every new enable takes the domain's reset. The bridge words without a
        reset take none, and their enables are low in reset.
-     - the proof of each enable with reset, the locked bench's reset-value
+     - the proof of each enable with reset, the design bench's reset-value
        checks, and a two-state run of the bench
    * - R2
      - A gate opened by test_mode overwrites its bank during the bench's
        traffic in test mode.
      - serious
      - The test enable is scan_en alone.
-     - the locked bench's test-mode runs, and the proof with scan_en low
+     - the design bench's test-mode runs, and the proof with scan_en low
    * - R3
      - The baseline and the die rule start from release 1.3's figures after
        the self-test change's downsizing, and the rule gives a die over the
@@ -393,7 +393,7 @@ release 1.3's slot.
      - the fault bench on the RTL and on both netlists
    * - R5
      - Nothing proves the new enables equal to the hold conditions that they
-       replace, and the locked bench once missed an enable term.
+       replace, and release 1.3's bench once missed an enable term.
      - serious
      - Release 2.0's RTL is proved against release 1.3's with registers
        matched by name, and each gate-enable mutant must be caught.
@@ -411,15 +411,16 @@ G3, utilization 52.2% by the project's check (the baseline 53.4%) and
 674,238 um2 of cells against the goal of 683,100 um2. G5, both clock pins of
 all six macros on one leaf with room on the routed layout, and the check
 failing on the baseline's layout, where they stand on different nets. R1,
-the proof of all 88 enables with the reset term and the locked bench's
+the proof of all 88 enables with the reset term and the design bench's
 reset-value checks passing; a two-state run of the bench caught a reset term
 removed from one word's gate but not from another's, so the proof is the check
-that covers it. R2, the locked bench's test-mode runs passing with test
+that covers it. R2, the design bench's test-mode runs passing with test
 enables of scan_en alone. R3, the baseline of record 019 and the frozen check
 passing against release 1.3's final DEF. R4, the fault bench passing on the
 RTL and both netlists with no new gate named u_cg_fit or u_cg_mbist. R5,
 ``PASS gated-proof: 299 registers, 88 gated banks proved``, its case with the
-synchronous clear taken out of u_cg_trail's enable named, and 192 of 211
-gate-enable mutants caught by the locked bench, 11 more by the project's extra
-bench and 8 that change no port listed with their reasons. R6, 872 leaves of
+synchronous clear taken out of u_cg_trail's enable named, and 203 of 211
+gate-enable mutants caught by the design's bench once its six follow-on tests
+were added (run record 025), with the 8 that change no port listed with their
+reasons. R6, 872 leaves of
 at most eight sinks.

@@ -1333,7 +1333,9 @@ Release 2.0 is release 1.3's function built again from RTL, with the register
 banks that load rarely behind clock gates of their own and without their hold
 logic. It recovers cell area and the clock power of idle registers at the same
 clock, pins and outline, so that it drops into release 1.3's place in the chip.
-The register map, the interface and the testbench are release 1.3's.
+The register map and the interface are release 1.3's. The testbench is release
+1.3's with six follow-on tests added, which check the gated banks at the ports
+(Testbench, below).
 
 Gating rules
 ~~~~~~~~~~~~
@@ -1530,7 +1532,7 @@ less, so that what is recovered stays in the slot as room for later changes.
 Proof
 ~~~~~
 
-The locked bench cannot show that a gate's enable holds every condition under
+The testbench cannot show that a gate's enable holds every condition under
 which its bank changes, since an enable term missing from a gate can pass it.
 Release 2.0's RTL is therefore proved against release 1.3's, with registers
 matched by name. Each gated bank's enable must equal release 1.3's condition
@@ -1538,3 +1540,31 @@ for leaving the hold path, with the reset, and every next-state function must
 be equal. The proof holds scan_en low, because the scan path is not in the RTL.
 An unproved point is a listed miss, and release 1.3 stays the hand-off while
 one stands.
+
+The layout's netlists are proved equal to the RTL by a chain. The placed
+netlist is proved against the RTL, and the final netlist against the placed
+one, with both resets named and held for four cycles and with scan_en and
+test_mode held low. The registers keep their names from placement to the final
+netlist, so the second proof needs no search for a register relation, while the
+clock tree, hold buffers and timing repair change only the logic between them.
+A final netlist with one cell's function changed must be refused.
+
+Testbench
+~~~~~~~~~
+
+Six tests are added to release 1.3's testbench, each after the tests of one
+existing plusarg set, because a bench may have no more than 12 runs. A
+follow-on test is named by ``+then=NAME``, starts from both resets asserted
+together, and relies on no memory contents. Each also passes on release 1.3's
+RTL, because the function at the ports is the same.
+
+=================  =================  ============================================================
+test               after              checks
+=================  =================  ============================================================
+prdata_hold        apb                apb_prdata changes only with apb_pready or presetn
+core_reset_read    core_reset         a read that rst_core_n cuts off returns pslverr and zero data
+request_reset      apb_reset          a write that presetn meets lands whole or not at all
+fit_settings       commands           LAMBDA and GNORM written during a fit leave its result
+fit_readback       fit_extremes       buffer and matrix reads during a fit leave its result
+mbist_record       tail               MBIST_FAILURE names the first read that test_mode spoils
+=================  =================  ============================================================

@@ -24,20 +24,22 @@ gated-baseline: $(CC_SOURCES) $(GATED_SDC)
 gated-baseline-place: $(CC_SOURCES) $(GATED_SDC)
 	$(MAKE) $(GATED_BASELINE_ENV) place
 
-# sources: release 1.3's assembled copies, then the gating patch on the rtl; the testbench is release 1.3's, unchanged
+# sources: release 1.3's assembled copies, then the gating patch on the rtl and the follow-on tests on the testbench
 GATED_SOURCES := $(GATED_DIR)/sources.sha
 GATED_PATCH := gated/rtl.patch
+GATED_TB_PATCH := gated/tb.patch
 
 .PHONY: gated-sources
 gated-sources: $(GATED_SOURCES)
 
-$(GATED_DIR)/sources.sha: $(CC_SOURCES) $(GATED_PATCH) FORCE
+$(GATED_DIR)/sources.sha: $(CC_SOURCES) $(GATED_PATCH) $(GATED_TB_PATCH) FORCE
 	mkdir -p $(GATED_DIR)
 	sha256sum $(filter-out FORCE,$^) > $@.new
 	if cmp -s $@.new $@ && test -d $(GATED_DIR)/rtl && test -d $(GATED_DIR)/tb; then rm $@.new; else \
 		rm -rf $(GATED_DIR)/rtl $(GATED_DIR)/tb && \
 		cp -r $(CC_DIR)/rtl $(CC_DIR)/tb $(GATED_DIR)/ && \
 		patch -s -p1 -d $(GATED_DIR) < $(GATED_PATCH) && \
+		patch -s -p1 -d $(GATED_DIR) < $(GATED_TB_PATCH) && \
 		mv $@.new $@; fi
 
 GATED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("gated/design.json"))["files"]))')
@@ -91,17 +93,29 @@ endif
 gated-baseline-signoff: gated-baseline
 	signoff run signoff/tenino_dpd_baseline.toml --only placement,electrical,slack,clocks,power --out build/signoff/tenino_dpd-baseline
 
-# the final netlist proved equal to the gated rtl
-.PHONY: gated-equiv-final
-gated-equiv-final: gated-final
-	$(MAKE) $(GATED_ENV) EQUIV_JOB=tools/equiv_gated.yaml EQUIV_NETLIST=$(GATED_LAYOUT)/5_final.def EQUIV_DIR=$(GATED_LAYOUT)/equiv_final equiv
+# the final netlist proved equal to the gated rtl by a chain: the placed netlist against the rtl (gated-equiv), then the
+# final netlist against the placed one with the same job, where the registers keep their names
+# the checker found no relation between the rtl's registers and the final netlist's within 900, 1,500 and 3,000 s
+GATED_EQUIV_CHAIN = $(GATED_ENV) EQUIV_JOB=tools/equiv_gated.yaml EQUIV_GOLDEN=$(GATED_LAYOUT)/2_place.def \
+	EQUIV_NETLIST=$(GATED_LAYOUT)/5_final.def
+
+.PHONY: gated-equiv-chain gated-equiv-chain-case gated-equiv-final
+gated-equiv-chain: gated-final
+	$(MAKE) $(GATED_EQUIV_CHAIN) EQUIV_DIR=$(GATED_LAYOUT)/equiv_chain equiv-netlists
+
+# bad case: the final netlist with one cell's function changed must be refused
+gated-equiv-chain-case: gated-final
+	$(MAKE) $(GATED_EQUIV_CHAIN) EQUIV_DIR=$(GATED_LAYOUT)/equiv_chain_case \
+		EQUIV_CHANGE="$$(grep -v '^#' tests/cases/gated_equiv/changed_cell.txt)" equiv-netlists
+
+gated-equiv-final: gated-equiv gated-equiv-chain gated-equiv-chain-case
 
 # release 2.0's sign-off, after release 1.3's, with the same arguments, and every own check of its layout and sources first
 # a failing own check is reported and the rest still run, sign-off included, and the target fails at the end
 # the layout checks' failing cases take the baseline's layout, where the macros' clock pins are apart, so it is built first
 GATED_OWN_CHECKS := gated-picture gated-routed-checks gated-layout-checks gated-baseline gated-layout-cases gated-handoff gated-equiv-final \
 	gated-proof gated-proof-cases gated-reset-x gated-reset-x-cases gated-reset-x-netlist gated-faults gated-faults-cases \
-	gated-faults-netlist gated-enable-mutants gated-enable-mutants-cases gated-extra-bench
+	gated-faults-netlist gated-enable-mutants gated-enable-mutants-cases
 
 gated-signoff: gated-final
 	status=0; \

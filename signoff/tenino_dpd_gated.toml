@@ -97,12 +97,6 @@ top = "tenino_dpd_mbist_tb"
 files = ["build/gated/tb/dpd_tb_pkg.sv", "build/gated/tb/tenino_dpd_mbist_tb.sv"]
 plusargs = ["+memory=0", "+memory=1", "+memory=2", "+memory=3", "+memory=4", "+memory=5"]
 
-# tests through the ports for the gate-enable mutants that the design's bench lets pass
-[[extra_bench]]
-top = "tenino_dpd_gated_tb"
-files = ["build/gated/tb/dpd_tb_pkg.sv", "gated/tb/tenino_dpd_gated_tb.sv"]
-plusargs = ["+test=prdata_hold", "+test=core_reset_read", "+test=request_reset", "+test=fit_settings", "+test=fit_readback", "+test=mbist_record"]
-
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 10500

@@ -38,9 +38,7 @@ class Campaign:
             design = json.load(handle)
         self.rtl_files = design["files"]
         bench = design["bench"]
-        self.benches = [("locked", bench["top"], bench["files"], bench["plusargs"])]
-        extra_sets = [line.strip() for line in args.extra_sets.splitlines() if line.strip()]
-        self.benches.append(("extra", args.extra_top, args.extra_files.split(), extra_sets))
+        self.benches = [("design", bench["top"], bench["files"], bench["plusargs"])]
         self.equivalent = {}
         self.lock = threading.Lock()
         self.results = {}
@@ -76,7 +74,7 @@ class Campaign:
                 "timed_out": timed_out, "seconds": round(seconds, 2)}
 
     def reference(self, cpu):
-        # every run of both benches on the unmutated copy
+        # every run of the bench on the unmutated copy
         folder = os.path.join(self.args.out, "reference")
         os.makedirs(folder, exist_ok=True)
         runs = []
@@ -105,8 +103,6 @@ class Campaign:
                     break
             if caught:
                 break
-            # the extra bench builds its own, so the locked bench's build goes
-            shutil.rmtree(os.path.join(folder, "cache"), ignore_errors=True)
         shutil.rmtree(os.path.join(folder, "cache"), ignore_errors=True)
         outcome = {"name": mutant["name"], "gate": mutant["gate"], "kind": mutant["kind"], "term": mutant["term"],
                    "enable": mutant["changed"], "runs": runs,
@@ -194,9 +190,6 @@ def main():
     parser.add_argument("--rtl", required=True, help="unmutated copy that every mutant starts from")
     parser.add_argument("--out", required=True)
     parser.add_argument("--sim", required=True, help="simulator command, {cache} for a build folder of its own")
-    parser.add_argument("--extra-top", required=True)
-    parser.add_argument("--extra-files", required=True)
-    parser.add_argument("--extra-sets", required=True)
     parser.add_argument("--cpus", type=cpu_list, default=cpu_list("0-7"))
     parser.add_argument("--timeout", type=int, default=180)
     parser.add_argument("--equivalent", help="mutants that no port can show, with the reason")
@@ -215,7 +208,6 @@ def main():
         mutants = [mutant for mutant in every if any(fnmatch.fnmatchcase(mutant["name"], pattern) for pattern in args.only)]
     else:
         mutants = every
-    missing = [path for path in args.extra_files.split() if not os.path.exists(path)]
     campaign = Campaign(args)
     campaign.equivalent = equivalent
     print(f"{len({mutant['gate'] for mutant in mutants})} gates, {len(mutants)} mutants, "
@@ -223,8 +215,8 @@ def main():
     if stale:
         print(f"FAIL gated-enable-mutants: listed as equivalent but not made: {', '.join(stale)}")
         return 1
-    if missing or not campaign.benches[1][3]:
-        print(f"FAIL gated-enable-mutants: no extra bench ({' '.join(missing) or 'no plusarg sets'})")
+    if not campaign.benches[0][3]:
+        print(f"FAIL gated-enable-mutants: no plusarg sets in {args.design}")
         return 1
     if not mutants:
         print("FAIL gated-enable-mutants: no mutant selected")
@@ -254,14 +246,13 @@ def main():
     errors = [name for name, outcome in results.items() if "error" in outcome]
     failing = [run for run in reference.get("runs", []) if not run["passed"]]
     caught = [mutant["name"] for mutant in mutants if results.get(mutant["name"], {}).get("caught")]
-    by_extra = [name for name in caught if results[name]["bench"] == "extra"]
     survived = [mutant["name"] for mutant in mutants if results.get(mutant["name"], {}).get("caught") is False]
     listed = [name for name in survived if name in equivalent]
     survivors = [name for name in survived if name not in equivalent]
     wrongly_listed = [name for name in caught if name in equivalent]
     counted = len(mutants) - len(listed)
-    print(f"{len(mutants)} mutants in {elapsed:.0f} s ({cpu_seconds:.0f} s of simulation); the locked bench misses "
-          f"{len(by_extra) + len(survived)}" + (": " + ", ".join(by_extra + survived) if by_extra or survived else ""))
+    print(f"{len(mutants)} mutants in {elapsed:.0f} s ({cpu_seconds:.0f} s of simulation); the bench misses "
+          f"{len(survived)}" + (": " + ", ".join(survived) if survived else ""))
     if errors or "runs" not in reference:
         print(f"FAIL gated-enable-mutants: no result for {', '.join(errors) or 'the reference'}")
         return 1
@@ -273,11 +264,11 @@ def main():
         print(f"FAIL gated-enable-mutants: listed as equivalent but caught: {', '.join(wrongly_listed)}")
         return 1
     if survivors:
-        print(f"FAIL gated-enable-mutants: {len(survivors)} of {counted} survive both benches: {', '.join(survivors)}")
+        print(f"FAIL gated-enable-mutants: {len(survivors)} of {counted} survive the design's bench: {', '.join(survivors)}")
         return 1
-    line = f"PASS gated-enable-mutants: {len(caught)} of {counted} caught ({len(by_extra)} by the extra bench)"
+    line = f"PASS gated-enable-mutants: {len(caught)} of {len(mutants)} caught by the design's bench"
     if listed:
-        line += f"; {len(listed)} more survive as listed equivalents: {', '.join(listed)}"
+        line += f"; the {len(listed)} others survive as listed equivalents: {', '.join(listed)}"
     print(line)
     return 0
 
