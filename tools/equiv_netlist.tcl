@@ -23,4 +23,16 @@ foreach port [$block getBTerms] {
     odb::dbBTerm_destroy $port
   }
 }
+# a bad case swaps one cell for another of other function
+if {[info exists ::env(CHANGE)] && $::env(CHANGE) ne ""} {
+  lassign $::env(CHANGE) name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "no cell $name or no master $master_name to swap"
+  }
+  puts "swapped [$inst getName]: [[$inst getMaster] getName] to $master_name"
+  $inst swapMaster $master
+}
+
 write_verilog $::env(OUT)

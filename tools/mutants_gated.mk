@@ -1,4 +1,4 @@
-# simulator runs of release 2.0's gate-enable mutants, and of the extra bench that answers the locked bench's survivors
+# simulator runs of release 2.0's gate-enable mutants against the design's bench
 # (included after tools/sim_gated.mk)
 GATED_MUTANTS_DIR = $(GATED_DIR)/mutants
 GATED_MUTANTS_CPUS ?= 0-7
@@ -8,16 +8,6 @@ GATED_MUTANTS_CASES = tests/cases/gated_mutants
 
 # one thread a run, so that each run stays on the cpu it is pinned to, and one build a mutant for all its runs
 GATED_MUTANTS_SIM = $(MODEL_SIM) --threads 1 --build-threads 1 --cache {cache}
-
-GATED_EXTRA_TOP = tenino_dpd_gated_tb
-GATED_EXTRA_BENCH = $(GATED_DIR)/tb/dpd_tb_pkg.sv gated/tb/tenino_dpd_gated_tb.sv
-GATED_EXTRA_LOGS = $(GATED_SIM_LOGS)/extra_bench
-# the design under the extra bench, the gated rtl unless a netlist is given
-GATED_EXTRA_DESIGN ?= $(GATED_RTL_FILES)
-
-# plusarg sets of the extra bench, as sign-off runs them
-gated_extra_sets = python3 -c 'import sys, tomllib; config = tomllib.load(open("signoff/tenino_dpd_gated.toml", "rb")); \
-	print("\n".join(next(bench["plusargs"] for bench in config["extra_bench"] if bench["top"] == sys.argv[1])))' $(GATED_EXTRA_TOP)
 
 # every mutant starts from one copy of the gated rtl, taken while the stamp names the current patch
 gated_mutants_snapshot = \
@@ -29,17 +19,16 @@ gated_mutants_snapshot = \
 
 # campaign from a snapshot folder, with the options that follow
 gated_mutants_run = python3 gated/mutants/campaign.py --design gated/design.json --source-rtl $(GATED_DIR)/rtl \
-	--rtl $(1)/rtl --out $(1) --sim "$(GATED_MUTANTS_SIM)" --cpus $(GATED_MUTANTS_CPUS) --timeout $(GATED_MUTANTS_TIMEOUT) \
-	--extra-top $(GATED_EXTRA_TOP) --extra-files "$(GATED_EXTRA_BENCH)" --extra-sets "$$($(gated_extra_sets))"
+	--rtl $(1)/rtl --out $(1) --sim "$(GATED_MUTANTS_SIM)" --cpus $(GATED_MUTANTS_CPUS) --timeout $(GATED_MUTANTS_TIMEOUT)
 
-.PHONY: gated-enable-mutants gated-enable-mutants-ci gated-enable-mutants-cases gated-extra-bench
+.PHONY: gated-enable-mutants gated-enable-mutants-ci gated-enable-mutants-cases
 
 gated-enable-mutants: $(GATED_SOURCES)
 	@$(call gated_mutants_snapshot,gated-enable-mutants,$(GATED_MUTANTS_DIR))
 	@set -o pipefail; $(call gated_mutants_run,$(GATED_MUTANTS_DIR)) --equivalent $(GATED_MUTANTS_EQUIVALENT) \
 		| tee $(GATED_MUTANTS_DIR)/campaign.log
 
-# the dropped-term mutants and those that only the extra bench catches
+# the dropped-term mutants and those that only the follow-on tests catch
 gated-enable-mutants-ci: $(GATED_SOURCES)
 	@$(call gated_mutants_snapshot,gated-enable-mutants-ci,$(GATED_MUTANTS_DIR)/ci)
 	@set -o pipefail; set -f; $(call gated_mutants_run,$(GATED_MUTANTS_DIR)/ci) --equivalent $(GATED_MUTANTS_EQUIVALENT) \
@@ -56,7 +45,7 @@ gated-enable-mutants-cases: $(GATED_SOURCES)
 	$(call gated_mutants_run,$(GATED_MUTANTS_DIR)/cases/same) --same $$gates > $(GATED_MUTANTS_DIR)/cases/same/campaign.log 2>&1; \
 	status=$$?; verdict=$$(grep -E '^(PASS|FAIL) gated-enable-mutants' $(GATED_MUTANTS_DIR)/cases/same/campaign.log); \
 	for gate in $$gates; do \
-		if [ $$status -eq 1 ] && echo "$$verdict" | grep -q -F "survive both benches:" && echo "$$verdict" | grep -q -F "$$gate:same"; then \
+		if [ $$status -eq 1 ] && echo "$$verdict" | grep -q -F "survive the design's bench:" && echo "$$verdict" | grep -q -F "$$gate:same"; then \
 			echo "pass $$gate:same: named a survivor"; \
 		else \
 			echo "FAIL $$gate:same: the campaign gave $$status without naming it: $$verdict"; failures=$$((failures + 1)); \
@@ -73,20 +62,3 @@ gated-enable-mutants-cases: $(GATED_SOURCES)
 		fi; \
 	done; \
 	exit $$((failures > 0))
-
-# every plusarg set of the extra bench, one log a set
-gated-extra-bench: $(GATED_SOURCES)
-	@mkdir -p $(GATED_EXTRA_LOGS)
-	@sets=$$($(gated_extra_sets)) || { echo "FAIL gated-extra-bench: no extra bench in signoff/tenino_dpd_gated.toml"; exit 1; }; \
-	runs=0; failures=0; \
-	while read -r plusargs; do \
-		log=$(GATED_EXTRA_LOGS)/$$(echo "$$plusargs" | sed -e 's/+//g' -e 's/=/-/g' -e 's/ /_/g').log; \
-		timeout $(GATED_BENCH_TIMEOUT) $(GATED_SIM) --top $(GATED_EXTRA_TOP) $(GATED_EXTRA_BENCH) $(GATED_EXTRA_DESIGN) $$plusargs < /dev/null > $$log 2>&1; \
-		status=$$?; runs=$$((runs + 1)); \
-		if [ $$status -eq 0 ] && $(call bench_passed,$$log); then \
-			echo "pass gated-extra-bench: $$plusargs"; \
-		else \
-			echo "FAIL gated-extra-bench: $$plusargs, the simulator gave $$status: $$(tail -n 1 $$log)"; failures=$$((failures + 1)); \
-		fi; \
-	done <<< "$$sets"; \
-	test $$runs -gt 0 && test $$failures -eq 0 && echo "PASS gated-extra-bench: $$runs plusarg sets"

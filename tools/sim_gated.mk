@@ -13,7 +13,10 @@ gated_bench = python3 -c 'import json, sys; value = json.load(open("gated/design
 # release 1.2's cases name its own copies of the sources
 gated_case = sed 's\#build/mbist/rtl/\#$(GATED_DIR)/rtl/\#g' $(1)
 
-.PHONY: gated-bench gated-faults gated-faults-cases gated-reset-x gated-reset-x-cases
+.PHONY: gated-bench gated-bench-release-1.3 gated-faults gated-faults-cases gated-reset-x gated-reset-x-cases
+
+# the design under the bench, the gated rtl unless other files are given
+GATED_BENCH_DESIGN ?= $(GATED_RTL_FILES)
 
 # every plusarg set of the design's bench, one log a set
 gated-bench: $(GATED_SOURCES)
@@ -23,7 +26,7 @@ gated-bench: $(GATED_SOURCES)
 	runs=0; failures=0; \
 	while read -r plusargs; do \
 		log=$(GATED_SIM_LOGS)/bench/$$(echo "$$plusargs" | sed -e 's/+//g' -e 's/=/-/g' -e 's/ /_/g').log; \
-		timeout $(GATED_BENCH_TIMEOUT) $(GATED_SIM) --top $$top $$files $(GATED_RTL_FILES) $$plusargs < /dev/null > $$log 2>&1; \
+		timeout $(GATED_BENCH_TIMEOUT) $(GATED_SIM) --top $$top $$files $(GATED_BENCH_DESIGN) $$plusargs < /dev/null > $$log 2>&1; \
 		status=$$?; runs=$$((runs + 1)); \
 		if [ $$status -eq 0 ] && $(call bench_passed,$$log); then \
 			echo "pass gated-bench: $$plusargs"; \
@@ -32,6 +35,10 @@ gated-bench: $(GATED_SOURCES)
 		fi; \
 	done <<< "$$sets"; \
 	test $$runs -gt 0 && test $$failures -eq 0 && echo "PASS gated-bench: $$runs plusarg sets"
+
+# the same bench on release 1.3's assembled rtl, whose function at the ports release 2.0 keeps
+gated-bench-release-1.3: $(GATED_SOURCES)
+	$(MAKE) gated-bench GATED_BENCH_DESIGN="$(CC_RTL_FILES)" GATED_SIM_LOGS=$(GATED_DIR)/sim_release_1.3
 
 gated-faults: MBIST_FAULT_BENCH = $(GATED_FAULT_BENCH)
 gated-faults: MODEL_SIM += --threads $(GATED_SIM_THREADS)

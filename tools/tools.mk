@@ -16,7 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_INPUTS = tools/tools.mk tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 
-.PHONY: synth trial-taps equiv FORCE
+.PHONY: synth trial-taps equiv equiv-netlists FORCE
 synth: $(SYNTH_DIR)/tenino_dpd.v
 
 # the stamp changes only with the content of the inputs, so a fresh checkout does not resynthesize
@@ -76,3 +76,30 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
 		|| { tail -30 equiv.log; exit 1; }
 	tail -5 $(EQUIV_DIR)/equiv.log
+
+# equivalence of two netlists of one layout, such as the final netlist against the placed one, with the same job
+# EQUIV_CHANGE gives a cell and a master to swap in the candidate's copy, and the checker must then refuse it
+EQUIV_GOLDEN ?= $(BUILD_DIR)/2_place.def
+EQUIV_CHANGE ?=
+
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	NETLIST=$(EQUIV_GOLDEN) OUT=$(EQUIV_DIR)/in/ref.v $(PNR) tools/equiv_netlist.tcl > $(EQUIV_DIR)/golden.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/golden.log; exit 1; }
+	NETLIST=$(EQUIV_NETLIST) OUT=$(EQUIV_DIR)/in/net.v CHANGE="$(EQUIV_CHANGE)" $(PNR) tools/equiv_netlist.tcl \
+		> $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' -e "s%\['in/\(ref\|net\)\.v', 'in/ref\.v\.boxes'\]%'in/\1.v'%" \
+		$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	grep -q "^  - 'in/ref.v'$$" $(EQUIV_DIR)/job.yaml && grep -q "^  - 'in/net.v'$$" $(EQUIV_DIR)/job.yaml \
+		|| { echo "FAIL equiv-netlists: $(EQUIV_JOB) does not name in/ref.v and in/net.v as the two designs"; exit 1; }
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	tail -5 $(EQUIV_DIR)/equiv.log; \
+	if [ -z "$(EQUIV_CHANGE)" ]; then \
+		test $$status -eq 0 || { echo "FAIL equiv-netlists: $(EQUIV_NETLIST) against $(EQUIV_GOLDEN) gave exit $$status"; exit 1; }; \
+		echo "PASS equiv-netlists: $(EQUIV_NETLIST) equivalent to $(EQUIV_GOLDEN)"; \
+	else \
+		test $$status -eq 1 || { echo "FAIL equiv-netlists: with $(EQUIV_CHANGE) the checker gave exit $$status, not a difference"; exit 1; }; \
+		echo "pass equiv-netlists: $(EQUIV_NETLIST) with $(EQUIV_CHANGE) refused as different"; \
+	fi
