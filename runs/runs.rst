@@ -28,12 +28,19 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 016    8deb842  release     +0.189    0         +0.063     n/a (3)        0      690,054
 017    5997aa3  sign-off    +0.190    0         +0.063     n/a (4)        0      690,054
 018    e9f4020  release     +0.190    0         +0.063     n/a (4)        0      690,054
+019    f2a0c2a  routed (5)  +0.294    0         +0.095     not read       n/a    699,812
+021    (6)      routed (5)  +0.346    0         +0.072     not read       n/a    662,786
+023    4c05a65  sign-off    +0.331    0         +0.062     188 tracks     0      674,238
+024    edbdb1b  release     +0.331    0         +0.062     188 tracks     0      674,238
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
 (2) The global-route estimate of the placement stage.
 (3) The self-test change routes only its new and touched nets incrementally, on release 1.1's global route.
 (4) The metal-only change routes only its eight touched nets, with every other net held as fixed wiring.
+(5) Release 2.0's baseline (019) and first gated layout (021), judged by sign-off's slack, electrical, placement, power and clocks checks only.
+(6) The first form of the gated RTL, not committed (record 021).
+Records 020, 022, 025 and 026 decided a measurement, clock-tree trials, the bench and the equivalence, and have no row of their own. The global-route figure of 023 and 024 was read from the rebuilt layout's route log, the same DEF.
 
 Records:
 
@@ -99,3 +106,8 @@ Records:
   edbdb1b with all four releases: 1.1 and 1.3 pass, 1.2 and 2.0 fail only
   mutants at a release (design's own bench alone), and 2.0's final-netlist
   equivalence stays undecided; release 1.3 stays the hand-off
+* 025-release-2.0-bench.rst: six follow-on tests in release 2.0's bench,
+  mutants by the design's bench alone (26 of 30, 203 of 211), and the bench on
+  release 1.3's RTL
+* 026-release-2.0-equivalence.rst: what the equivalence checker failed to
+  relate in the final netlist, and the chain through the placed netlist

@@ -21,7 +21,8 @@ Release 2.0 is release 1.3's function built again from RTL in release 1.3's
 slot, with the rarely loaded register banks behind 88 clock gates of their own
 and without their hold logic: 25,574 um2 of cells and 7.66 mW at the workload
 less than a build of release 1.3's sources through the same flow. Release 1.3
-stays the hand-off (section Release 2.0).
+stays the hand-off until release 2.0's release run has passed (section Release
+2.0).
 
 ![layout of tenino_dpd, release 1.3, used spares ringed in red and rerouted wires in yellow](runs/layout.png)
 
@@ -73,9 +74,9 @@ baseline is release 1.3's sources through the same base flow in the same die
 | --- | --- | --- | --- |
 | clk_core at the slow corner, 5% OCV, 0.26 ns uncertainty | 115 MHz (8.695 ns) | setup +0.331 ns | met |
 | hold at the slow and fast corners | >= 0 | +0.062 ns | met |
-| function | release 1.3's: the locked bench unchanged, with the fault bench | 12 of 12 runs and 6 memories, on the RTL and both netlists; fit 90,433 cycles, self-test 10,248, latency 9 | met |
+| function | release 1.3's: release 1.3's bench with six follow-on tests added (record 025), with the fault bench | 12 of 12 runs and 6 memories, on the RTL and both netlists; fit 90,433 cycles, self-test 10,248, latency 9; the same 12 runs pass on release 1.3's RTL | met |
 | proof against release 1.3 | every gated bank's enable against its hold condition with reset, every next state equal | `PASS gated-proof: 299 registers, 88 gated banks proved` | met |
-| final netlist against the RTL by the equivalence checker | proved | undecided after 790 s, 1,012 s and 2,166 s (the placed netlist proves); sign-off's equiv and rtl pass | open, `signoff/pending` |
+| final netlist against the RTL by the equivalence checker | proved | by a chain: the placed netlist against the RTL and the final netlist against the placed one, both EQUIVALENT; a swapped cell is refused (record 026) | met |
 | cell area | goal <= 683,100 um2 (half the estimate of record 020) | 674,238 um2 (baseline 699,812, release 1.3 690,054) | met |
 | power at the workload | goal <= 25.36 mW (60% of the estimate) | 22.19 mW (baseline 29.85) | met |
 | utilization by the project's script | <= 53% | 52.2% | met |
@@ -85,8 +86,8 @@ baseline is release 1.3's sources through the same base flow in the same die
 | gates | beside their bank, enable with the hand-off margin | 92 gates pass (`make gated-layout-checks`) | met |
 | bit slices, scan, spares, reset tree | <= 2 um; 8 chains shift; release 1.1's spare set; 6 cells in series | 0.00 um; 8 chains; 456 spares; 6 | met |
 | setup on the kit's Liberty at the hand-off read-back | >= +0.10 ns | +0.17 ns (hold +0.19 ns) | met |
-| gate-enable mutants | each caught by the locked bench | 192 of 211; 11 more by the extra bench; 8 listed as changing no port | open in part, see below |
-| mutants at a release | 26 of 30 by the design's own bench | 25 of 30 (record 024); passes with the extra benches (record 023) | open, `tool:` row |
+| gate-enable mutants | each caught by the design's bench | 203 of 211; 8 listed as changing no port (record 025) | met, 8 reasoned |
+| mutants at a release | 26 of 30 by the design's own bench | 26 of 30 (record 025, the design's bench alone) | met |
 | DRC, LVS, IR drop | as release 1.3 | pass | met |
 
 ## What is closed and what is open
@@ -114,29 +115,22 @@ row in `signoff/pending` was tried again and stays open (section Release 1.2).
 `make signoff` therefore ends with an error, after running all four
 configurations.
 
-Release 2.0 is not signed off at a release, and release 1.3 stays the
-hand-off. Its whole sign-off passed without --release (SIGNOFF PASS, 30
-checks, record 023), and so did every project check but one. In the release
-run of all four releases from a clean checkout of edbdb1b (record 024),
-tenino_dpd-gated passed 30 checks and failed mutants at a release, 25 of 30
-by the design's own bench alone (bar 26): four survivors are release 1.1's and
-1.2's, and the fifth, a gate's test enable inverted, is caught by the
-project's extra bench, which counts only outside a release. It stands in
-`signoff/pending` as a `tool:` row, as release 1.2's does. The equivalence
-checker does not decide the final netlist against the RTL, which is a second
-row there. CI passed in a clean clone of 835e7dc in 17 minutes 1 second at four
-threads. Release 2.0's open items:
+Release 2.0 is not yet signed off at a release, and release 1.3 stays the
+hand-off until it is. In the release run of record 024 it failed only mutants
+at a release, 25 of 30 by the design's own bench. Its bench now holds six
+follow-on tests (`gated/tb.patch`, record 025), and the design's bench alone
+catches 26 of 30 of the same draw and 203 of 211 gate-enable mutants. The
+final netlist is proved by a chain through the placed netlist (record 026).
+Both rows have left `signoff/pending`. The release run of all four releases
+from a clean checkout is record 027. Release 2.0's open items:
 
-* Mutants at a release: 25 of 30 by the design's own bench (tool row, record
-  024).
-* The final netlist's equivalence with the RTL is undecided (see the table).
-  The same job proves the placed netlist, and sign-off's equiv and rtl checks
-  pass on the final one.
-* The locked bench misses 19 of 211 gate-enable mutants. The project's extra
-  bench (`gated/tb/tenino_dpd_gated_tb.sv`) catches 11. Eight stuck-open
-  mutants change nothing at the ports by the reasons in
-  `gated/mutants/equivalent.tsv`, which were reasoned, not proved; the proof
-  names each of those banks.
+* The final netlist is not proved against the RTL directly: the equivalence
+  checker finds no register relation once the clock tree is built (record
+  026), so the proof goes through the placed netlist.
+* Eight stuck-open gate-enable mutants change nothing at the ports by the
+  reasons in `gated/mutants/equivalent.tsv`, which were reasoned, not proved;
+  the proof names each of those banks.
+* The six follow-on tests carry the weaknesses listed in record 025.
 * The area recovered at layout (25,574 um2 against the baseline, 3.7%) is
   under the estimate of 33,366 um2: the tree and the repairs put back part of
   the 37,600 um2 that synthesis removed.
@@ -199,10 +193,11 @@ Release 2.0 is built from release 1.3's assembled sources with
 own clock stage (`flow/gated/cts.tcl`) in release 1.3's die. `make signoff`
 builds it after releases 1.1 to 1.3 (`make gated-signoff`: the layout, the
 picture, the routed checks, the clock, gate and macro checks with their
-failing cases, the hand-off views, the equivalence of the final netlist, the
-proof against release 1.3 and its failing case, the four-state reset check
-and the fault bench on the RTL and both netlists, the gate-enable mutants and
-the extra bench, then `signoff/tenino_dpd_gated.toml`), and `make handoff`
+failing cases, the hand-off views, the chain of equivalence proofs to the
+final netlist with its failing case, the proof against release 1.3 and its
+failing case, the four-state reset check and the fault bench on the RTL and
+both netlists, and the gate-enable mutants with their cases, then
+`signoff/tenino_dpd_gated.toml`), and `make handoff`
 writes its views to `build/gated/layout/handoff/` beside release 1.1's. `make
 gated-baseline` and `make gated-measure` rebuild the baseline and the
 measurement (records 019 and 020).
@@ -214,6 +209,8 @@ measurement (records 019 and 020).
 | clock stage: gates moved to their banks, both macro clock pins on one leaf of at most six others, skew bound 150 ps, root one size smaller | clk_core at 1.10 to 1.48 ns, inside release 1.3's window; both SRAM clock pins on one net (design review G5) |
 | proof of the gated RTL against release 1.3's, registers matched by name | each enable equal to the hold condition it replaces, with reset |
 | reset tree: inverters on the tree are logic loads, and no reset pin may stand behind one | the check follows the gates' enables, which take the core reset |
+| six follow-on tests added to release 1.3's bench (`gated/tb.patch`, `+then=NAME` on six plusarg sets, record 025) | the design's bench alone catches 26 of 30 of sign-off's mutants and 203 of 211 gate-enable mutants; the extra bench is gone |
+| final netlist proved through the placed netlist, with the same job (record 026) | the layout's netlists are proved equal to the RTL, where the direct proof finds no register relation |
 
 The base flow changed in three places to take release 1.3's sources (record
 019), and releases 1.1 to 1.3 rebuild with the same DEFs.
