@@ -536,17 +536,22 @@ built from RTL with the rarely loaded register banks behind clock gates of
 their own (the specification, section Release 2.0). It drops into release 1.3's
 place: the outline (3,024.00 x 756.00 um), every pin's layer, side and
 position, the pin order and the supply straps are release 1.3's, and its
-sign-off holds them against release 1.3's final DEF. The chip's floorplan,
-routing and supply feed therefore stay as they are. Its views take release
-1.3's names and are written by ``make handoff`` to the folder handoff in
-build/gated/layout.
+sign-off holds them against release 1.3's final DEF.
 
-The views differ from release 1.3's inside the block only: the netlists, the
+The chip now takes release 2.0's views, which replace release 1.3's in the
+same slot: the GDS, the LEF, the timing models of both modes at both corners,
+the timing and LVS netlists with the CDL, the SPEF of each corner and the
+constraints of both modes, with the names of section Views. ``make handoff``
+writes them to build/gated/layout/handoff.
+
+The pins, the LEF's pin layers and shapes and the supply straps are release
+1.3's, so the chip's floorplan, routing and supply feed stay as they are. The
+views differ from release 1.3's inside the block only: the netlists, the
 parasitics, the timing models' arcs and the constraints' reference register.
-The spare cells are release 1.1's set, placed again after the new placement,
-so their places differ from release 1.3's. The chip takes release 2.0 in place
-of release 1.3 only once release 2.0 is signed off at a release, as the README
-states.
+Read back on the kit's Liberty with the hand-off constraints, the block has
++0.17 ns of setup and +0.19 ns of hold (run 027). The spare cells are release
+1.1's set, placed again after the new placement, so their places differ from
+release 1.3's.
 
 Fill and density
 ----------------

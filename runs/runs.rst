@@ -32,6 +32,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 021    (6)      routed (5)  +0.346    0         +0.072     not read       n/a    662,786
 023    4c05a65  sign-off    +0.331    0         +0.062     188 tracks     0      674,238
 024    edbdb1b  release     +0.331    0         +0.062     188 tracks     0      674,238
+027    b07533d  release     +0.331    0         +0.062     188 tracks     0      674,238
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -40,7 +41,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 (4) The metal-only change routes only its eight touched nets, with every other net held as fixed wiring.
 (5) Release 2.0's baseline (019) and first gated layout (021), judged by sign-off's slack, electrical, placement, power and clocks checks only.
 (6) The first form of the gated RTL, not committed (record 021).
-Records 020, 022, 025 and 026 decided a measurement, clock-tree trials, the bench and the equivalence, and have no row of their own. The global-route figure of 023 and 024 was read from the rebuilt layout's route log, the same DEF.
+Records 020, 022, 025 and 026 decided a measurement, clock-tree trials, the bench and the equivalence, and have no row of their own. The global-route figure of 023, 024 and 027 was read from the rebuilt layout's route log, the same DEF.
 
 Records:
 
@@ -111,3 +112,6 @@ Records:
   release 1.3's RTL
 * 026-release-2.0-equivalence.rst: what the equivalence checker failed to
   relate in the final netlist, and the chain through the placed netlist
+* 027-release-2.0.rst: make signoff --release from a clean checkout of
+  b07533d with all four releases: 1.1, 1.3 and 2.0 pass, 1.2 fails only its
+  listed mutants row; every DEF as before; release 2.0 becomes the hand-off

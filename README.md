@@ -10,65 +10,31 @@ squares in indirect-learning form and refills the tables. Control and readback
 run over APB on their own clock. The block is hardened flat in IHP SG13G2 at
 115 MHz, with six SRAM macros.
 
-Release 1.2 adds a memory built-in self-test of the six SRAMs, started and
+Release 2.0 is the hand-off. It is release 1.3's function built again from RTL
+in release 1.3's slot, with the rarely loaded register banks behind 88 clock
+gates of their own and without their hold logic: 25,574 um2 of cells and
+7.66 mW at the workload less than a build of release 1.3's sources through the
+same flow, and 15,816 um2 and 7.65 mW less than release 1.3. Its outline, pins,
+pin order and supply straps are release 1.3's, so its views replace release
+1.3's in the chip without a change there.
+
+Before it, release 1.2 added a memory built-in self-test of the six SRAMs, started and
 read over APB, made as a change on release 1.1's routed database. Release 1.3
-clears STATUS.CAP_GOOD when a self-test's START is accepted, so that a FIT is
+cleared STATUS.CAP_GOOD when a self-test's START is accepted, so that a FIT is
 refused until a new capture has been made, as a metal-only change: three spare
 cells that release 1.1 placed are wired in on release 1.2's routed database,
 and no cell is added, removed, moved or resized.
 
-Release 2.0 is release 1.3's function built again from RTL in release 1.3's
-slot, with the rarely loaded register banks behind 88 clock gates of their own
-and without their hold logic: 25,574 um2 of cells and 7.66 mW at the workload
-less than a build of release 1.3's sources through the same flow. Release 1.3
-stays the hand-off until release 2.0's release run has passed (section Release
-2.0).
-
-![layout of tenino_dpd, release 1.3, used spares ringed in red and rerouted wires in yellow](runs/layout.png)
+![layout of tenino_dpd, release 2.0](runs/023-layout.png)
 
 ## Targets and results
 
-Every figure comes from the whole sign-off of release 1.3's layout, record 017
-(`runs/017-release-1.3-metal-fix.rst`, `signoff/tenino_dpd_capture_clear.toml`),
-which the release run of record 018 rebuilt byte for byte with the same
-figures, unless the row names another source. Release 1.2's figures are those of record
-012, which records 014 and 016 rebuilt.
-
-| target | required | measured (release 1.3) | status |
-| --- | --- | --- | --- |
-| clk_core, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 115 MHz (8.695 ns) | setup slack +0.190 ns (release 1.2: +0.189 ns) | met |
-| hold at the slow and fast corners, 50 ps uncertainty | >= 0 | +0.063 ns (unchanged) | met |
-| pclk, asynchronous to clk_core | 50 MHz | met in the same run | met |
-| scan shift on both clocks | 25 MHz | met in the same run | met |
-| latency, input port register to output port register | <= 9 cycles, equal for every tap | 9 | met |
-| fit and refill at TAPS = 2 | <= 100,000 cycles | 90,433 | met |
-| memory self-test, START to DONE | <= 10,500 clk_core cycles | 10,248 (89.1 us) | met |
-| CAP_GOOD after an accepted START | cleared at the same edge as the loaded flags, FIT refused until a new capture | bench runs of release 1.3, and release 1.2's runs fail on its RTL | met |
-| cells added, removed, moved, resized by the change | 0 each | 0, 0, 0, 0 (three spares used: spare_fit_01_mux, _nor0, _inv0) | met |
-| frozen against release 1.2 | ports, pins, pin order, outline, base layers, clock tree, no exception | pass | met |
-| untouched nets and layers | only the touched nets and metal and via layers change | 8 nets of 47,579, Metal1 to Metal5 and Via1 to Via4 (`make capture-clear-compare`) | met |
-| model bit-exact on the sustained workload | every output, coefficient, table and matrix word | workload run passes | met |
-| port budgets: drive in 3.9 ns, feedback 4.3 ns, drive out 3.5 ns, APB 10 ns | sign-off sdc and slack | pass | met |
-| outline | 4:1, long edges north and south, die at most 2,290,000 um2 | 3,024.00 x 756.00 um (4.00:1), 2,286,144 um2, unchanged | met |
-| utilization | 53% | 52.94%, unchanged | met |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | met |
-| static IR drop | <= 3% on each rail | pass with the chip's straps every 50 um | met |
-| bit-slice placement after routing | <= 2 um from the scripted site | 0.00 um (`make capture-clear-checks`) | met |
-| reset distribution | the bound of the specification, section Reset distribution | 6 cells in series (bound 6) (`make capture-clear-checks`) | met |
-| spare cells | the table of the specification, with the change's used cells | 456 cells, 3 used as listed, every other spare tied and open, all at release 1.2's places (`make capture-clear-checks`) | met |
-| setup on the kit's own Liberty at the hand-off read-back | +0.10 ns or better | +0.10 ns, as release 1.2 (`make capture-clear-handoff`) | met |
-| DRC and LVS | no marker | 0 DRC markers, LVS clean | met |
-| mutants of the patched RTL at a release | 26 of 30 by the design's own bench | 26 of 30 (28 with the fault bench; record 018) | met, see below |
-| scan chains, resets | 8 chains, no unknown control output after reset, self-test pins low | `make capture-clear-checks` (scan shift), `make reset-x-capture-clear` pass | met |
-| cell count | about 29,000 (estimate) | 36,804 logic cells in release 1.1, 47,477 instances with the self-test, unchanged by release 1.3 | planned size corrected to the measured one |
-
-### Release 2.0
-
-Every figure comes from the whole sign-off of release 2.0's layout, record 023
-(`runs/023-release-2.0-signoff.rst`, `signoff/tenino_dpd_gated.toml`, layout
-flow and sources of commit 4c05a65), unless the row names another source. The
-baseline is release 1.3's sources through the same base flow in the same die
-(record 019).
+Every figure comes from the release run of record 027
+(`runs/027-release-2.0.rst`, `signoff/tenino_dpd_gated.toml`, a clean
+checkout of commit b07533d with `make signoff SIGNOFF_ARGS=--release`), which
+rebuilt record 023's layout byte for byte, unless the row names another
+source. The baseline is release 1.3's sources through the same base flow in
+the same die (record 019).
 
 | target | required | measured (release 2.0) | status |
 | --- | --- | --- | --- |
@@ -81,56 +47,55 @@ baseline is release 1.3's sources through the same base flow in the same die
 | power at the workload | goal <= 25.36 mW (60% of the estimate) | 22.19 mW (baseline 29.85) | met |
 | utilization by the project's script | <= 53% | 52.2% | met |
 | outline, pins, pin order | release 1.3's, frozen against its final DEF | pass | met |
-| clk_core insertion, every register and macro pin | within 1.06 to 1.49 ns at the slow corner | 1.10 to 1.48 ns | met |
+| clk_core insertion, every register and macro pin | within 1.06 to 1.49 ns at the slow corner | 1.10 to 1.48 ns (record 023; the check passes in record 027) | met |
 | clock leaves | <= 8 sinks; each macro's A_CLK and A_BIST_CLK on one leaf with <= 6 others | 872 leaves, all six macros | met |
 | gates | beside their bank, enable with the hand-off margin | 92 gates pass (`make gated-layout-checks`) | met |
 | bit slices, scan, spares, reset tree | <= 2 um; 8 chains shift; release 1.1's spare set; 6 cells in series | 0.00 um; 8 chains; 456 spares; 6 | met |
 | setup on the kit's Liberty at the hand-off read-back | >= +0.10 ns | +0.17 ns (hold +0.19 ns) | met |
-| gate-enable mutants | each caught by the design's bench | 203 of 211; 8 listed as changing no port (record 025) | met, 8 reasoned |
-| mutants at a release | 26 of 30 by the design's own bench | 26 of 30 (record 025, the design's bench alone) | met |
+| gate-enable mutants | each caught by the design's bench | 203 of 211; 8 listed as changing no port (records 025, 027) | met, 8 reasoned |
+| mutants at a release | 26 of 30 by the design's own bench | 26 of 30; control 20 of 20 | met |
 | DRC, LVS, IR drop | as release 1.3 | pass | met |
+| hand-off views | release 1.3's names, pins, LEF pin shapes and straps | `make handoff`: the same 242 pins and shapes in the LEF | met |
 
 ## What is closed and what is open
 
-Release 1.3 is signed off at a release. In a clean checkout of commit
-e9f4020, `make signoff SIGNOFF_ARGS=--release` (`runs/018-release-1.3.rst`)
-gave SIGNOFF PASS for tenino_dpd (release 1.1, 30 checks) and for
-tenino_dpd-capture_clear (release 1.3, 31 checks), and rebuilt record 017's
-layout byte for byte. The project's own checks on release 1.3 passed in the
-same run: scan shift through every chain, bit-slice, utilization,
-port-register clocks, reset trees, spare cells with the used list, floorplan
-and scan settings, the DEF and GDS comparisons with release 1.2 and their
-failing cases, the hand-off read-back on the kit's Liberty, and the four-state
-reset check and fault bench on the patched RTL and both netlists with their
-failing cases. CI passed in a clean clone of the same commit.
+Release 2.0 is signed off at a release and is the hand-off. In a clean
+checkout of commit b07533d with an empty build folder, `make signoff
+SIGNOFF_ARGS=--release` (`runs/027-release-2.0.rst`, 1 hour 29 minutes) gave SIGNOFF
+PASS for tenino_dpd-gated (31 checks), and rebuilt record 023's layout
+byte for byte. Every project check of release 2.0 passed in the same run with
+its failing cases: scan shift through every chain, bit slices, utilization,
+port-register clocks, reset trees, spare cells, macro clocks, insertion,
+gates, the hand-off views and their read-back on the kit's Liberty, the chain
+of equivalence proofs to the final netlist, the proof against release 1.3, the
+four-state reset check and the fault bench on the RTL and both netlists, and
+the gate-enable mutants. The floorplan and scan settings check of the placed
+layout runs in CI, where it passed. CI passed in a clean clone of
+40d139b in 15 minutes 10 seconds at four threads with an empty HOME,
+and in 21 minutes 21 seconds in a clone of b07533d while the release run
+shared the machine.
 
-Release 1.3's mutants check passes at a release (26 of 30, bar 26), but its
-draw keeps the two survivors that only the fault bench reaches; it passes
-because release 1.2's draw had one more survivor in the fit engine, not
-because a test now catches them.
+The same run gave SIGNOFF PASS for tenino_dpd (release 1.1, 30 checks) and
+tenino_dpd-capture_clear (release 1.3, 31 checks), with their DEFs byte for
+byte as in record 024. Release 1.2 (commit 8deb842) is still not signed off at
+a release: tenino_dpd-mbist passed 30 checks and failed mutants (25 of 30),
+whose `tool:` row in `signoff/pending` stays open (section Release 1.2). `make
+signoff` therefore ends with an error, after running all four configurations.
 
-Release 1.2 (commit 8deb842) is not signed off at a release: in the same run
-tenino_dpd-mbist passed 30 checks and failed mutants (25 of 30), whose `tool:`
-row in `signoff/pending` was tried again and stays open (section Release 1.2).
-`make signoff` therefore ends with an error, after running all four
-configurations.
-
-Release 2.0 is not yet signed off at a release, and release 1.3 stays the
-hand-off until it is. In the release run of record 024 it failed only mutants
-at a release, 25 of 30 by the design's own bench. Its bench now holds six
-follow-on tests (`gated/tb.patch`, record 025), and the design's bench alone
-catches 26 of 30 of the same draw and 203 of 211 gate-enable mutants. The
-final netlist is proved by a chain through the placed netlist (record 026).
-Both rows have left `signoff/pending`. The release run of all four releases
-from a clean checkout is record 027. Release 2.0's open items:
+Release 2.0's open items:
 
 * The final netlist is not proved against the RTL directly: the equivalence
   checker finds no register relation once the clock tree is built (record
-  026), so the proof goes through the placed netlist.
+  026), so the proof goes through the placed netlist, which it proves against
+  the RTL, and the final netlist is proved against that.
+* Mutants at a release pass at the bar, 26 of 30. Of the four survivors,
+  release 1.2's two show nothing at the ports on the kit's fault-free memory
+  models and release 1.1's two are unreachable at TAPS = 2 (record 025).
 * Eight stuck-open gate-enable mutants change nothing at the ports by the
   reasons in `gated/mutants/equivalent.tsv`, which were reasoned, not proved;
   the proof names each of those banks.
-* The six follow-on tests carry the weaknesses listed in record 025.
+* The six follow-on tests carry the weaknesses listed in record 025, and sit
+  in six existing runs, because a bench may have no more than 12 runs.
 * The area recovered at layout (25,574 um2 against the baseline, 3.7%) is
   under the estimate of 33,366 um2: the tree and the repairs put back part of
   the 37,600 um2 that synthesis removed.
@@ -139,6 +104,10 @@ from a clean checkout is record 027. Release 2.0's open items:
   10 ps under its top (record 022).
 * The measurement's hold-logic count, loading monitor and power by unit carry
   the weaknesses listed in record 020.
+* As in releases 1.2 and 1.3, the self-test's fault bench reaches inside the
+  design and runs as an extra bench, which counts for mutants only outside a
+  release. As in releases 1.1 to 1.3, the kit's density rules are not run (no
+  metal fill), and the spare flops are on no scan chain.
 
 Still listed for releases 1.1 to 1.3:
 
@@ -184,7 +153,12 @@ judge.
 RTL freeze: release 1.1's `rtl/`, `constraints/` and `tb/` and release 1.2's
 `eco/mbist/` patches, modules and constraints are locked. Release 1.3's changes
 are the patches in `eco/capture_clear/`, which make applies to copies of
-release 1.2's patched sources under `build/capture_clear/`.
+release 1.2's patched sources under `build/capture_clear/`. Release 2.0's are
+`gated/rtl.patch` and `gated/tb.patch` on copies of release 1.3's under
+`build/gated/`. Its bench is `tb/dpd_tb_pkg.sv` and `tb/tenino_dpd_tb.sv`
+with `eco/mbist/tb.patch`, `eco/capture_clear/tb.patch` and `gated/tb.patch`
+applied in that order, with the plusarg sets of `gated/design.json` and the
+workload files under `tests/cases/`.
 
 ## Release 2.0
 
@@ -215,18 +189,18 @@ measurement (records 019 and 020).
 The base flow changed in three places to take release 1.3's sources (record
 019), and releases 1.1 to 1.3 rebuild with the same DEFs.
 
-![layout of tenino_dpd, release 2.0](runs/023-layout.png)
+## Release 1.3, the previous release
 
-## Release 1.3
-
-Release 1.3's candidate is commit e9f4020 (record 018). `make signoff SIGNOFF_ARGS=--release` in a clean checkout
-rebuilds release 1.1's database, builds release 1.2's change on it in
-`build/mbist/layout/` and release 1.3's on that in
-`build/capture_clear/layout/`, runs the three sign-off configurations and the
-project's checks on both changed layouts, and `make capture-clear-handoff`
-writes release 1.3's views to `build/capture_clear/layout/handoff/` (the same
-files as listed for release 1.1 below). The chip receives them all again; the
-LEF has the same pins and shapes.
+Release 1.3 was the hand-off until release 2.0 replaced it in the same slot.
+It was released from commit e9f4020 (record 018), and its sources are
+unchanged since. In this commit or in a clean checkout of e9f4020,
+`make capture-clear-final` rebuilds release 1.1's database, release 1.2's
+change on it in `build/mbist/layout/` and release 1.3's on that in
+`build/capture_clear/layout/`, byte for byte as in record 018 (DEF d4905ff,
+record 027). `make capture-clear-signoff` runs its sign-off configuration and
+the project's checks on it, and `make capture-clear-handoff` writes its views to
+`build/capture_clear/layout/handoff/` (the same files as listed for release 1.1
+below).
 
 | change | gain |
 | --- | --- |
@@ -243,6 +217,44 @@ SIGNOFF_ARGS=--release` rebuilds it, as `runs/016-release-1.2.rst`,
 mbist-handoff` or `make handoff` writes its views. In this commit, `make
 signoff` also rebuilds releases 1.1 and 1.2 first, in `build/tenino_dpd/` and
 `build/mbist/layout/`, from the same scripts.
+
+### Targets of release 1.3
+
+Every figure comes from the whole sign-off of release 1.3's layout, record 017
+(`runs/017-release-1.3-metal-fix.rst`, `signoff/tenino_dpd_capture_clear.toml`),
+which the release run of record 018 rebuilt byte for byte with the same
+figures, unless the row names another source. Release 1.2's figures are those of record
+012, which records 014 and 016 rebuilt.
+
+| target | required | measured (release 1.3) | status |
+| --- | --- | --- | --- |
+| clk_core, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 115 MHz (8.695 ns) | setup slack +0.190 ns (release 1.2: +0.189 ns) | met |
+| hold at the slow and fast corners, 50 ps uncertainty | >= 0 | +0.063 ns (unchanged) | met |
+| pclk, asynchronous to clk_core | 50 MHz | met in the same run | met |
+| scan shift on both clocks | 25 MHz | met in the same run | met |
+| latency, input port register to output port register | <= 9 cycles, equal for every tap | 9 | met |
+| fit and refill at TAPS = 2 | <= 100,000 cycles | 90,433 | met |
+| memory self-test, START to DONE | <= 10,500 clk_core cycles | 10,248 (89.1 us) | met |
+| CAP_GOOD after an accepted START | cleared at the same edge as the loaded flags, FIT refused until a new capture | bench runs of release 1.3, and release 1.2's runs fail on its RTL | met |
+| cells added, removed, moved, resized by the change | 0 each | 0, 0, 0, 0 (three spares used: spare_fit_01_mux, _nor0, _inv0) | met |
+| frozen against release 1.2 | ports, pins, pin order, outline, base layers, clock tree, no exception | pass | met |
+| untouched nets and layers | only the touched nets and metal and via layers change | 8 nets of 47,579, Metal1 to Metal5 and Via1 to Via4 (`make capture-clear-compare`) | met |
+| model bit-exact on the sustained workload | every output, coefficient, table and matrix word | workload run passes | met |
+| port budgets: drive in 3.9 ns, feedback 4.3 ns, drive out 3.5 ns, APB 10 ns | sign-off sdc and slack | pass | met |
+| outline | 4:1, long edges north and south, die at most 2,290,000 um2 | 3,024.00 x 756.00 um (4.00:1), 2,286,144 um2, unchanged | met |
+| utilization | 53% | 52.94%, unchanged | met |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | met |
+| static IR drop | <= 3% on each rail | pass with the chip's straps every 50 um | met |
+| bit-slice placement after routing | <= 2 um from the scripted site | 0.00 um (`make capture-clear-checks`) | met |
+| reset distribution | the bound of the specification, section Reset distribution | 6 cells in series (bound 6) (`make capture-clear-checks`) | met |
+| spare cells | the table of the specification, with the change's used cells | 456 cells, 3 used as listed, every other spare tied and open, all at release 1.2's places (`make capture-clear-checks`) | met |
+| setup on the kit's own Liberty at the hand-off read-back | +0.10 ns or better | +0.10 ns, as release 1.2 (`make capture-clear-handoff`) | met |
+| DRC and LVS | no marker | 0 DRC markers, LVS clean | met |
+| mutants of the patched RTL at a release | 26 of 30 by the design's own bench | 26 of 30 (28 with the fault bench; record 018) | met, see below |
+| scan chains, resets | 8 chains, no unknown control output after reset, self-test pins low | `make capture-clear-checks` (scan shift), `make reset-x-capture-clear` pass | met |
+| cell count | about 29,000 (estimate) | 36,804 logic cells in release 1.1, 47,477 instances with the self-test, unchanged by release 1.3 | planned size corrected to the measured one |
+
+![layout of tenino_dpd, release 1.3, used spares ringed in red and rerouted wires in yellow](runs/layout.png)
 
 ## Release 1.2
 
@@ -332,7 +344,9 @@ release 2.0 the sign-off checks lock, design, bench and mutants of
 through placement with the placed netlist's equivalence, the early sign-off of
 that placement and the floorplan and scan checks. Release 2.0's four-state
 reset check, and the failing cases of it and of the proof, run in `make
-signoff` only, to keep CI under 20 minutes at four threads.
+signoff` only, to keep CI under 20 minutes at four threads: with the longer
+bench it took 15 minutes 10 seconds on its own (release 2.0's bench 40 s and
+mutants 226 s of it).
 
 `make signoff` builds every stage from a clean checkout to GDS, with the routed
 repair stage (eco) after routing, which also places the spare cells, and runs the whole sign-off and the project's
