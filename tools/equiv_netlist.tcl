@@ -13,7 +13,7 @@ if {[file extension $::env(NETLIST)] eq ".def"} {
   read_def $::env(NETLIST)
 } else {
   read_verilog $::env(NETLIST)
-  link_design tenino_dpd
+  link_design [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tenino_dpd"}]
 }
 
 # scan outputs leave the comparison, as they leave the reference

@@ -1,6 +1,7 @@
 lassign $argv out_dir threads stages sdc
 set sources [lrange $argv 4 end]
-set top tenino_dpd
+# the top module, the derivative's where TOP names it
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tenino_dpd"}]
 
 set_thread_count $threads
 
@@ -47,6 +48,14 @@ read_sdc -read_dir /opt/signoff $sdc
 set gates [get_cells -hierarchical u_cg_*.u_cell]
 puts "clock gates: [llength $gates]"
 set_dont_touch $gates
+
+# nets kept as written, where a build names them
+# the derivative keeps its reset synchronizers' outputs, whose test bypass muxes the layout's reset trees start from
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set kept [get_nets $::env(SYNTH_KEEP)]
+  puts "kept as written: [llength $kept]"
+  set_dont_touch $kept
+}
 
 # build
 if {$stages} {

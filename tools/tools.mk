@@ -1,5 +1,10 @@
 THREADS ?= 8
 BUILD_DIR ?= build/tenino_dpd
+# the top module and the synthesized netlist's name
+TOP ?= tenino_dpd
+# instances that synthesis keeps as written
+SYNTH_KEEP ?=
+export TOP SYNTH_KEEP
 
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -threads $(THREADS)
@@ -17,15 +22,15 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_INPUTS = tools/tools.mk tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 
 .PHONY: synth trial-taps equiv equiv-netlists FORCE
-synth: $(SYNTH_DIR)/tenino_dpd.v
+synth: $(SYNTH_DIR)/$(TOP).v
 
 # the stamp changes only with the content of the inputs, so a fresh checkout does not resynthesize
 $(SYNTH_DIR)/inputs.sha: FORCE
 	mkdir -p $(@D)
-	{ $(SYNTH) --version; cat $(SYNTH_INPUTS) $(SLOW_LIBS) | sha256sum; } > $@.new
+	{ $(SYNTH) --version; $(if $(SYNTH_KEEP),echo 'kept: $(SYNTH_KEEP)';) cat $(SYNTH_INPUTS) $(SLOW_LIBS) | sha256sum; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_DIR)/tenino_dpd.v: $(SYNTH_DIR)/inputs.sha
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(THREADS) 1 constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -63,16 +68,16 @@ EQUIV_DIR = $(BUILD_DIR)/equiv
 EQUIV_NETLIST ?= $(BUILD_DIR)/2_place.def
 EQUIV_JOB ?= tools/equiv.yaml
 
-equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top tenino_dpd $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	NETLIST=$(EQUIV_NETLIST) OUT=$(EQUIV_DIR)/in/net.v $(PNR) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' -e "s|'tenino_dpd'|'$(TOP)'|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
 		|| { tail -30 equiv.log; exit 1; }
 	tail -5 $(EQUIV_DIR)/equiv.log
@@ -82,7 +87,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
 EQUIV_GOLDEN ?= $(BUILD_DIR)/2_place.def
 EQUIV_CHANGE ?=
 
-equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	NETLIST=$(EQUIV_GOLDEN) OUT=$(EQUIV_DIR)/in/ref.v $(PNR) tools/equiv_netlist.tcl > $(EQUIV_DIR)/golden.log 2>&1 \
@@ -90,7 +95,7 @@ equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST) $(SYNTH_DIR)/tenino_dpd.v
 	NETLIST=$(EQUIV_NETLIST) OUT=$(EQUIV_DIR)/in/net.v CHANGE="$(EQUIV_CHANGE)" $(PNR) tools/equiv_netlist.tcl \
 		> $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' -e "s%\['in/\(ref\|net\)\.v', 'in/ref\.v\.boxes'\]%'in/\1.v'%" \
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' -e "s|'tenino_dpd'|'$(TOP)'|" -e "s%\['in/\(ref\|net\)\.v', 'in/ref\.v\.boxes'\]%'in/\1.v'%" \
 		$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	grep -q "^  - 'in/ref.v'$$" $(EQUIV_DIR)/job.yaml && grep -q "^  - 'in/net.v'$$" $(EQUIV_DIR)/job.yaml \
 		|| { echo "FAIL equiv-netlists: $(EQUIV_JOB) does not name in/ref.v and in/net.v as the two designs"; exit 1; }
