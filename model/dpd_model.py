@@ -329,6 +329,31 @@ def refill(w, taps):
     return [refill_table(w, tap) for tap in range(taps)]
 
 
+# cycle budget
+
+# one multiplier, four real products to a complex one; on the diagonal of P only the I line is formed
+def update_cycles(taps):
+    k = 3 * taps
+    basis_cycles = 9 * taps
+    gain = 4 * k * k
+    denominator_cycles = 2 * k
+    error = 4 * k
+    scale = 3
+    h = 2 * k
+    coefficients = 4 * k
+    matrix = 6 * (k * (k - 1) // 2) + 3 * k
+    return basis_cycles + gain + denominator_cycles + error + scale + h + coefficients + matrix
+
+
+def refill_cycles(taps):
+    return 4 * 257 * taps
+
+
+def fit_cycles(taps):
+    _, _, nu = sizes(taps)
+    return nu * update_cycles(taps) + refill_cycles(taps)
+
+
 # block state between segments
 
 def reset_coefficients(taps):

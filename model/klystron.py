@@ -9,16 +9,17 @@ def quantize(value):
     return max(-32768, min(32767, round(value * FULL_SCALE)))
 
 
-# saleh am/am and am/pm behind a one-tap input filter
+# saleh am/am and am/pm behind an input filter with two samples of memory
 class Klystron:
     def __init__(self, gain=0.8, phase_deg=20.0, compression=0.0, am_pm_deg=0.0,
-                 memory=0j, delay=12, reflection=0.12 * cmath.exp(1j * math.radians(65)),
+                 memory=0j, memory2=0j, delay=12, reflection=0.12 * cmath.exp(1j * math.radians(65)),
                  noise=0.0, seed=1):
         self.gain = gain * cmath.exp(1j * math.radians(phase_deg))
         self.compression = compression
         # am_pm_deg is the phase shift at unit drive
         self.am_pm = math.radians(am_pm_deg)
         self.memory = memory
+        self.memory2 = memory2
         self.delay = delay
         self.reflection = reflection
         self.noise = noise
@@ -37,9 +38,11 @@ class Klystron:
 
     def forward(self, drive):
         previous = 0j
+        earlier = 0j
         wave = []
         for a in drive:
-            v = (a + self.memory * previous) / (1 + self.memory)
+            v = (a + self.memory * previous + self.memory2 * earlier) / (1 + self.memory + self.memory2)
+            earlier = previous
             previous = a
             wave.append(self.gain * self.nonlinearity(v))
         return wave

@@ -1,11 +1,23 @@
 from dataclasses import dataclass
 from typing import NamedTuple, Optional
 
-DEPTHS = (512, 512, 512, 256, 256, 64)
-WIDTHS = (32, 32, 32, 64, 64, 64)
-MEMORIES = len(DEPTHS)
-TABLES = (3, 4)
+from dpd_model import read_taps
+
+# memories by index, tap 2's table last so that a third tap leaves 0 to 5 as they are
+DEPTHS = (512, 512, 512, 256, 256, 64, 256)
+WIDTHS = (32, 32, 32, 64, 64, 64, 64)
+TABLES = (3, 4, 6)
 ADDRESSES = 512
+
+
+def memory_count(taps):
+    if taps not in (2, 3):
+        raise ValueError(f"the self-test covers two or three taps, not {taps}")
+    return 4 + taps
+
+
+TAPS = read_taps()
+MEMORIES = memory_count(TAPS)
 
 CHECKERBOARD = 0
 SOLID = 1
@@ -107,7 +119,7 @@ class Fault:
     partner: int = 0
 
     def __post_init__(self):
-        if not 0 <= self.memory < MEMORIES:
+        if not 0 <= self.memory < len(DEPTHS):
             raise ValueError(f"no memory {self.memory}")
         if self.kind not in KINDS:
             raise ValueError(f"unknown fault kind {self.kind}")
@@ -258,10 +270,14 @@ def failure_word(record):
     return (record.address | record.element << 9 | record.background << 12 | record.memory << 13 | VALID)
 
 
-def run(faults=(), contents=None, memories=None, stop_at_first=False):
+def run(faults=(), contents=None, memories=None, stop_at_first=False, taps=None):
     faults = tuple(faults)
+    count = memory_count(TAPS if taps is None else taps)
     if memories is None:
-        memories = range(MEMORIES)
+        memories = range(count)
+    for memory in set(memories) | {fault.memory for fault in faults}:
+        if memory >= count:
+            raise ValueError(f"no memory {memory} with {count} memories")
     fail = 0
     failures = {}
     words = {}
@@ -286,5 +302,5 @@ def run(faults=(), contents=None, memories=None, stop_at_first=False):
 
 
 # the other memories pass, so only the faulty one is simulated
-def single(fault):
-    return run([fault], memories=[fault.memory], stop_at_first=True)
+def single(fault, taps=None):
+    return run([fault], memories=[fault.memory], stop_at_first=True, taps=taps)

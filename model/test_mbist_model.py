@@ -198,6 +198,11 @@ def test_cases_file_current():
     assert lines == [gen.case_line(fault) for fault in gen.cases()]
 
 
+def test_two_tap_cases_reproduce(tmp_path):
+    path, _ = gen.write(2, tmp_path)
+    assert path.read_bytes() == gen.CASES.read_bytes()
+
+
 def test_cases_cover_the_set():
     faults = gen.cases()
     for memory in range(mm.MEMORIES):

@@ -304,26 +304,33 @@ def test_linearization_improves(workload):
     assert figures[2]["evm"] < 0.01
 
 
-def test_cases_are_current(tmp_path, monkeypatch):
-    monkeypatch.setattr(gen, "CASES", tmp_path)
-    gen.main()
-    written = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*.hex"))
-    assert written
-    for name in written:
-        committed = dm.ROOT / "tests" / "cases" / name
-        assert committed.read_text() == (tmp_path / name).read_text(), name
+TWO_TAP_FOLDERS = ("workload", "drive", "tail")
 
 
-def test_case_formats():
-    taps = dm.read_taps()
+def test_two_tap_cases_reproduce(tmp_path):
+    gen.generate(2, tmp_path)
+    committed_root = dm.ROOT / "tests" / "cases"
+    for folder in TWO_TAP_FOLDERS:
+        written = sorted(p.name for p in (tmp_path / folder).iterdir())
+        committed = sorted(p.name for p in (committed_root / folder).iterdir())
+        assert written == committed, folder
+        for name in written:
+            assert (tmp_path / folder / name).read_bytes() == (committed_root / folder / name).read_bytes(), \
+                f"{folder}/{name}"
+
+
+@pytest.mark.parametrize("taps, root", [(2, ""), (3, "t3")])
+def test_case_formats(taps, root):
     k, nw, _ = dm.sizes(taps)
-    folder = dm.ROOT / "tests" / "cases"
+    base = dm.ROOT / "tests" / "cases" / root
     widths = {"stim": 25, "expect": 9, "coef": 12, "table": 16, "pmat": 16, "regs": 8, "coef_in": 12}
     counts = {"stim": 1536, "expect": 1536, "coef": k, "table": 256 * taps, "pmat": nw,
               "regs": 4, "coef_in": k}
-    for path in folder.rglob("*.hex"):
+    paths = [path for folder in TWO_TAP_FOLDERS for path in (base / folder).glob("*.hex")]
+    assert len(paths) == 23
+    for path in paths:
         lines = path.read_text().splitlines()
-        assert lines[0] == gen.HEADER
+        assert lines[0] == gen.header(taps)
         kind = "coef_in" if path.stem == "coef_in" else path.stem.split("_")[-1]
         assert len(lines) - 1 == counts[kind], path
         assert all(len(line) == widths[kind] for line in lines[1:]), path
