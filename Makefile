@@ -12,19 +12,22 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # a build for an earlier release's slot gives that die (width height, um); empty lets the floorplan size the die
 DIE_SIZE ?=
 export BUILD_DIR SDC_FILE DIE_SIZE
-# the clock stage, which release 2.0 replaces with its own
+# the clock stage, which release 2.0 replaces with its own, and the floorplan and bit slices, which the derivative replaces
 CTS_SCRIPT ?= $(FLOW_DIR)/cts.tcl
+FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
+SLICES_SCRIPT ?= $(FLOW_DIR)/slices.tcl
+export SLICES_SCRIPT
 
-NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
+NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_LIB) $(SDC_FILE)
 
-FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(FLOW_DIR)/floorplan.tcl
+FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(FLOORPLAN_SCRIPT)
 # a given die joins the floorplan's inputs as a file, so that changing it reruns the floorplan
 ifneq ($(DIE_SIZE),)
 FLOORPLAN_INPUTS += $(BUILD_DIR)/die_size.txt
 endif
-PLACE_INPUTS := $(BUILD_DIR)/1_floorplan.odb $(COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/slices.tcl
+PLACE_INPUTS := $(BUILD_DIR)/1_floorplan.odb $(COMMON) $(FLOW_DIR)/place.tcl $(SLICES_SCRIPT)
 CTS_INPUTS := $(BUILD_DIR)/2_place.odb $(COMMON) $(CTS_SCRIPT)
 ROUTE_INPUTS := $(BUILD_DIR)/3_cts.odb $(COMMON) $(FLOW_DIR)/route.tcl
 ECO_INPUTS := $(BUILD_DIR)/4_route.odb $(COMMON) $(FLOW_DIR)/eco.tcl flow/scripts/scale_rules.py
@@ -35,7 +38,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 GDS_INPUTS := $(BUILD_DIR)/5_final.def flow/scripts/def2gds.py
 
-.PHONY: floorplan place cts route eco final gds picture power-sources power-peak ir-sparse cases ci-flow signoff FORCE
+.PHONY: floorplan place cts route eco final gds picture power-sources power-peak ir-sparse cases cases-t3 ci-flow signoff FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -81,7 +84,7 @@ picture = echo "source flow/lib/picture.tcl; save_layout_picture $(BUILD_DIR)/$(
 run_stage = mkdir -p $(BUILD_DIR)/logs && $(PNR) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(2).log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/1_floorplan.sha
-	$(call run_stage,floorplan,1_floorplan)
+	mkdir -p $(BUILD_DIR)/logs && $(PNR) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(BUILD_DIR)/logs/1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 	$(call picture,1_floorplan)
 $(BUILD_DIR)/2_place.odb: $(BUILD_DIR)/2_place.sha
 	$(call run_stage,place,2_place)
@@ -120,6 +123,11 @@ $(BUILD_DIR)/5_final.png: $(BUILD_DIR)/5_final.def flow/lib/picture.tcl
 cases:
 	python3 model/gen_cases.py
 
+# the derivative's cases at three taps, in a folder of their own
+cases-t3:
+	python3 model/gen_cases.py --taps 3 --out tests/cases/t3
+	python3 model/gen_mbist_cases.py --taps 3 --out tests/cases/t3
+
 # each stage writes its DEF beside its database
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
 	@test -f $@
@@ -130,13 +138,14 @@ ci-flow: place
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release judges the release bars
 # release 1.1 first, then the memory self-test change on its database
 # then release 1.2's self-test change on it, and release 1.3's metal-only change on that; each runs whatever the one before gave
-# and release 2.0, built from rtl in release 1.3's slot
+# and release 2.0, built from rtl in release 1.3's slot, then the three-tap derivative in its own outline
 signoff: gds power-sources scan-shift scan-shift-cases routed-checks
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) mbist-signoff || status=1; \
 	$(MAKE) capture-clear-signoff || status=1; \
 	$(MAKE) gated-signoff || status=1; \
+	$(MAKE) t3-signoff || status=1; \
 	exit $$status
 
 # static drop at the least feed that the chip may give, in a folder of its own
@@ -164,3 +173,6 @@ include gated/layout_checks.mk
 include tools/sim_gated.mk
 include tools/mutants_gated.mk
 include gated/proof/proof.mk
+include t3/t3.mk
+include tools/sim_t3.mk
+include tools/sim_t3_checks.mk

@@ -27,7 +27,7 @@ $(HANDOFF_DIR)/SHA256SUMS: $(BUILD_DIR)/handoff.sha
 	grep -v -w set_driving_cell constraints/shift.sdc | grep -v -x -F '$(SCAN_ENABLE_CASE)' > $(BUILD_DIR)/shift_model.sdc
 	export HANDOFF_CORNER=slow; $(call run_stage,handoff,handoff_slow)
 	export HANDOFF_CORNER=fast; $(call run_stage,handoff,handoff_fast)
-	cp $(BUILD_DIR)/5_final.v $(HANDOFF_DIR)/tenino_dpd.timing.v
+	cp $(BUILD_DIR)/5_final.v $(HANDOFF_DIR)/$(TOP).timing.v
 	$(call run_stage,handoff_netlist,handoff_netlist)
 	export HANDOFF_MODE=func; $(call run_stage,handoff_sdc,handoff_sdc_func)
 	export HANDOFF_MODE=shift; $(call run_stage,handoff_sdc,handoff_sdc_shift)
@@ -35,10 +35,10 @@ $(HANDOFF_DIR)/SHA256SUMS: $(BUILD_DIR)/handoff.sha
 	export HANDOFF_MODE=func HANDOFF_CORNER=fast; $(call run_stage,handoff_model,handoff_func_fast)
 	export HANDOFF_MODE=shift HANDOFF_CORNER=slow; $(call run_stage,handoff_model,handoff_shift_slow)
 	export HANDOFF_MODE=shift HANDOFF_CORNER=fast; $(call run_stage,handoff_model,handoff_shift_fast)
-	export HANDOFF_SDC=$(HANDOFF_DIR)/tenino_dpd_func.sdc; $(call run_stage,handoff_readback,handoff_readback_func)
-	export HANDOFF_SDC=$(HANDOFF_DIR)/tenino_dpd_shift.sdc; $(call run_stage,handoff_readback,handoff_readback_shift)
-	cp $(BUILD_DIR)/5_final.gds $(HANDOFF_DIR)/tenino_dpd.gds
-	cd $(HANDOFF_DIR) && sha256sum tenino_dpd* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	export HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc; $(call run_stage,handoff_readback,handoff_readback_func)
+	export HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_shift.sdc; $(call run_stage,handoff_readback,handoff_readback_shift)
+	cp $(BUILD_DIR)/5_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cd $(HANDOFF_DIR) && sha256sum $(TOP)* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 # each case breaks a copy of one view, which its check must then refuse with the words given
 HANDOFF_CASES_DIR := $(BUILD_DIR)/checks/handoff_cases
@@ -70,7 +70,7 @@ handoff-cases: $(HANDOFF_DIR)/SHA256SUMS
 pin-table: doc/pins.rst
 
 doc/pins.rst: $(HANDOFF_DIR)/SHA256SUMS flow/scripts/pin_table.py
-	python3 flow/scripts/pin_table.py $(HANDOFF_DIR)/tenino_dpd.lef $@
+	python3 flow/scripts/pin_table.py $(HANDOFF_DIR)/$(TOP).lef $@
 
 # the worst read-back paths on the kit's standard-cell views and on sign-off's copy, arc by arc
 .PHONY: liberty-arcs

@@ -1,4 +1,7 @@
 `timescale 1ns/1ps
+`ifndef DPD_TOP
+`define DPD_TOP tenino_dpd
+`endif
 
 module reset_x_tb;
 
@@ -39,7 +42,7 @@ module reset_x_tb;
   wire         apb_pslverr;
   wire  [7:0]  scan_out;
 
-  tenino_dpd dut (.*);
+  `DPD_TOP dut (.*);
 
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
   always #(APB_PERIOD / 2) pclk = ~pclk;

@@ -1,4 +1,7 @@
 `timescale 1ns/1ps
+`ifndef DPD_TOP
+`define DPD_TOP tenino_dpd
+`endif
 
 module reset_x_mbist_tb;
 
@@ -39,7 +42,7 @@ module reset_x_mbist_tb;
   wire         apb_pslverr;
   wire  [7:0]  scan_out;
 
-  tenino_dpd dut (.*);
+  `DPD_TOP dut (.*);
 
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
   always #(APB_PERIOD / 2) pclk = ~pclk;
@@ -68,7 +71,8 @@ module reset_x_mbist_tb;
   int bist_samples = 0;
 
   // enable, MEN, WEN and REN of each macro, in memory index order
-  wire [3:0] bist_pins [6];
+  localparam int MEMORIES = (tenino_dpd_pkg::TAPS > 2) ? 7 : 6;
+  wire [3:0] bist_pins [MEMORIES];
 
   assign bist_pins[0] = {dut.u_capture.u_cap_drv.u_macro.A_BIST_EN, dut.u_capture.u_cap_drv.u_macro.A_BIST_MEN,
                          dut.u_capture.u_cap_drv.u_macro.A_BIST_WEN, dut.u_capture.u_cap_drv.u_macro.A_BIST_REN};
@@ -82,13 +86,18 @@ module reset_x_mbist_tb;
                          dut.u_drive.g_tap[1].u_table.u_macro.A_BIST_WEN, dut.u_drive.g_tap[1].u_table.u_macro.A_BIST_REN};
   assign bist_pins[5] = {dut.u_fit.u_pmat.u_macro.A_BIST_EN, dut.u_fit.u_pmat.u_macro.A_BIST_MEN,
                          dut.u_fit.u_pmat.u_macro.A_BIST_WEN, dut.u_fit.u_pmat.u_macro.A_BIST_REN};
+  // tap 2's table, index 6, where there are three taps
+  if (MEMORIES > 6) begin : g_tap2
+    assign bist_pins[6] = {dut.u_drive.g_tap[2].u_table.u_macro.A_BIST_EN, dut.u_drive.g_tap[2].u_table.u_macro.A_BIST_MEN,
+                           dut.u_drive.g_tap[2].u_table.u_macro.A_BIST_WEN, dut.u_drive.g_tap[2].u_table.u_macro.A_BIST_REN};
+  end
 
   // the enable register runs on the falling edge, so the pins are sampled a quarter period after each edge
   always @(clk_core) begin
     #(CORE_PERIOD / 4);
     if (rst_core_n === 1'b0 || rst_core_n === 1'b1) begin
       bist_samples++;
-      for (int m = 0; m < 6; m++) begin
+      for (int m = 0; m < MEMORIES; m++) begin
         if (bist_pins[m] !== 4'b0000) begin
           bist_errors++;
           if (bist_errors <= 10) begin

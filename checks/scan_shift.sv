@@ -1,4 +1,7 @@
 `timescale 1ns/10ps
+`ifndef DPD_TOP
+`define DPD_TOP tenino_dpd
+`endif
 
 module scan_shift_tb;
 
@@ -19,7 +22,7 @@ module scan_shift_tb;
   wire         apb_pslverr;
 
   // mode shift: both clocks in phase at 25 MHz, resets held high by the tester
-  tenino_dpd dut (
+  `DPD_TOP dut (
     .clk_core      (shift_clk),
     .rst_core_n    (resets_n),
     .pclk          (shift_clk),

@@ -208,12 +208,23 @@ foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
     lappend roots [$iterm getInst]
   }
 }
-if {[llength $roots] != 1 || [[[lindex $roots 0] getMaster] getName] ne "sg13g2_buf_16"} {
-  error "cts: clk_core drives [llength $roots] cells, where one root sg13g2_buf_16 was expected"
+if {[llength $roots] != 1} {
+  error "cts: clk_core drives [llength $roots] cells, where one root was expected"
 }
 set root_buffer [lindex $roots 0]
-$root_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-puts "cts: root buffer [$root_buffer getName] now sg13g2_buf_8"
+set built_cell [[$root_buffer getMaster] getName]
+# the derivative has no earlier release's window to meet, and keeps the tree builder's root where CTS_ROOT_CELL is built
+if {[info exists ::env(CTS_ROOT_CELL)]} {
+  set root_cell [expr {$::env(CTS_ROOT_CELL) in {"" built} ? $built_cell : $::env(CTS_ROOT_CELL)}]
+} elseif {$built_cell eq "sg13g2_buf_16"} {
+  set root_cell sg13g2_buf_8
+} else {
+  error "cts: the root of clk_core is $built_cell, where sg13g2_buf_16 was expected"
+}
+if {$root_cell ne $built_cell} {
+  $root_buffer swapMaster [[ord::get_db] findMaster $root_cell]
+}
+puts "cts: root buffer [$root_buffer getName] built as $built_cell, now $root_cell"
 
 # port budgets against the built tree
 set ::clock_tree_built 1

@@ -1,5 +1,6 @@
 # worst setup paths of the hand-off read-back, timed on the kit's standard-cell views and again on the platform's copy
 set handoff_dir $::env(BUILD_DIR)/handoff
+set top_cell [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tenino_dpd"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set paths [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 3}]
@@ -12,11 +13,11 @@ foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM
   read_liberty -corner kit $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
   read_liberty -corner platform $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
-read_verilog $handoff_dir/tenino_dpd.timing.v
-link_design tenino_dpd
-read_spef -corner kit $handoff_dir/tenino_dpd_slow.spef
-read_spef -corner platform $handoff_dir/tenino_dpd_slow.spef
-read_sdc $handoff_dir/tenino_dpd_func.sdc
+read_verilog $handoff_dir/$top_cell.timing.v
+link_design $top_cell
+read_spef -corner kit $handoff_dir/${top_cell}_slow.spef
+read_spef -corner platform $handoff_dir/${top_cell}_slow.spef
+read_sdc $handoff_dir/${top_cell}_func.sdc
 
 # each of the kit's worst paths again through the same pins on the platform's views
 foreach path_end [find_timing_paths -path_delay max -scenes kit -group_path_count $paths -endpoint_path_count 1 -sort_by_slack] {

@@ -1,5 +1,6 @@
 set build_dir $::env(BUILD_DIR)
 set handoff_dir $build_dir/handoff
+set top_cell [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tenino_dpd"}]
 set corner $::env(HANDOFF_CORNER)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -10,7 +11,7 @@ read_db $build_dir/5_final.odb
 # abstract, in the slow session only
 # every layer that the block uses is closed over the whole die, so the chip routes across it on TopMetal2 alone
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/tenino_dpd.lef
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$top_cell.lef
 }
 
 # libraries of this corner
@@ -45,6 +46,6 @@ set c_scale [dict get {slow 1.12 fast 0.88} $corner]
 if {![regexp -line {^\*R_UNIT 1 OHM$} $spef] || ![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $c_scale PF" spef]} {
   fail "extraction wrote other units than 1 OHM and 1 PF"
 }
-set handle [open $handoff_dir/tenino_dpd_$corner.spef w]
+set handle [open $handoff_dir/${top_cell}_$corner.spef w]
 puts -nonewline $handle $spef
 close $handle

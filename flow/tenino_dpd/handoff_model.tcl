@@ -1,10 +1,11 @@
 set build_dir $::env(BUILD_DIR)
 set handoff_dir $build_dir/handoff
+set top_cell [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tenino_dpd"}]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set view tenino_dpd_${mode}_$corner
+set view ${top_cell}_${mode}_$corner
 source flow/lib/checks.tcl
 read_db $build_dir/5_final.odb
 
@@ -26,7 +27,7 @@ switch $corner {
 foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $sram_dir/lib/${sram}_$sram_view.lib
 }
-read_spef $handoff_dir/tenino_dpd_$corner.spef
+read_spef $handoff_dir/${top_cell}_$corner.spef
 
 # constraints
 # they are read after the parasitics because the port budgets count from the extracted clock tree

@@ -1,5 +1,6 @@
 set build_dir $::env(BUILD_DIR)
 set handoff_dir $build_dir/handoff
+set top_cell [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tenino_dpd"}]
 set sdc_file $::env(HANDOFF_SDC)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/lib/checks.tcl
@@ -9,12 +10,12 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
-read_verilog $handoff_dir/tenino_dpd.timing.v
-link_design tenino_dpd
+read_verilog $handoff_dir/$top_cell.timing.v
+link_design $top_cell
 
 # parasitics
 # the timing netlist leaves out the antenna diodes, whose pins in the SPEF are then not found, and any other fault stops the check
-tee -variable log [list read_spef $handoff_dir/tenino_dpd_slow.spef]
+tee -variable log [list read_spef $handoff_dir/${top_cell}_slow.spef]
 set absent {}
 foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $log] {
   if {![regexp {has no (?:pin|node) ([^:\s]+):\S+\.$} $line -> instance] || [llength [get_cells -quiet $instance]] > 0} {

@@ -1,5 +1,6 @@
 set build_dir $::env(BUILD_DIR)
 set handoff_dir $build_dir/handoff
+set top_cell [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tenino_dpd"}]
 set mode $::env(HANDOFF_MODE)
 set project_sdc constraints/$mode.sdc
 set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -16,8 +17,8 @@ foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM
   read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
   read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 }
-read_spef -corner slow $handoff_dir/tenino_dpd_slow.spef
-read_spef -corner fast $handoff_dir/tenino_dpd_fast.spef
+read_spef -corner slow $handoff_dir/${top_cell}_slow.spef
+read_spef -corner fast $handoff_dir/${top_cell}_fast.spef
 
 # literal constraints
 # each command of the project's file runs in a second interpreter, where object queries stay as text and every other
@@ -101,6 +102,6 @@ foreach line $written {
     lappend lines $line
   }
 }
-set handle [open $handoff_dir/tenino_dpd_$mode.sdc w]
+set handle [open $handoff_dir/${top_cell}_$mode.sdc w]
 puts $handle [join $lines \n]
 close $handle

@@ -3,7 +3,7 @@ set design_input $build_dir/1_floorplan.odb
 source flow/tenino_dpd/setup.tcl
 
 # drive path registers first, so that their logic gathers around them
-source flow/tenino_dpd/slices.tcl
+source [expr {[info exists ::env(SLICES_SCRIPT)] ? $::env(SLICES_SCRIPT) : "flow/tenino_dpd/slices.tcl"}]
 
 set_global_routing_layer_adjustment Metal1 0.8
 set_global_routing_layer_adjustment Metal2 0.65

@@ -34,7 +34,7 @@ foreach sram $srams {
 
 if {[file extension $design_input] eq ".v"} {
   read_verilog $design_input
-  link_design tenino_dpd
+  link_design [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tenino_dpd"}]
 }
 
 # constraints
