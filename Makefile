@@ -139,7 +139,9 @@ ci-flow: place
 # release 1.1 first, then the memory self-test change on its database
 # then release 1.2's self-test change on it, and release 1.3's metal-only change on that; each runs whatever the one before gave
 # and release 2.0, built from rtl in release 1.3's slot, then the three-tap derivative in its own outline
-signoff: gds power-sources scan-shift scan-shift-cases routed-checks
+# release 1.1's checks that ci ran before the derivative came: four-state reset, equivalence of the placed netlist, and the
+# floorplan and scan checks, each with its failing cases
+signoff: gds power-sources scan-shift scan-shift-cases routed-checks reset-x reset-x-cases reset-x-netlist equiv checks check-cases
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) mbist-signoff || status=1; \
@@ -174,5 +176,7 @@ include tools/sim_gated.mk
 include tools/mutants_gated.mk
 include gated/proof/proof.mk
 include t3/t3.mk
+include t3/proof.mk
 include tools/sim_t3.mk
 include tools/sim_t3_checks.mk
+include tools/mutants_t3.mk

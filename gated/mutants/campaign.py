@@ -195,15 +195,17 @@ def main():
     parser.add_argument("--equivalent", help="mutants that no port can show, with the reason")
     parser.add_argument("--only", nargs="*", help="mutants to run, as names or patterns")
     parser.add_argument("--same", nargs="*", help="only a rewrite of each named gate that changes nothing")
+    parser.add_argument("--top", default=gates.TOP, help="top module that the gate paths start from")
+    parser.add_argument("--label", default="gated-enable-mutants", help="name of the campaign in its verdict")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     equivalent = read_equivalent(args.equivalent)
-    every = gates.mutants(args.rtl)
+    every = gates.mutants(args.rtl, args.top)
     names = {mutant["name"] for mutant in every}
     stale = sorted(name for name in equivalent if name not in names)
     if args.same:
-        mutants = [gates.same(args.rtl, gate) for gate in args.same]
+        mutants = [gates.same(args.rtl, gate, args.top) for gate in args.same]
     elif args.only:
         mutants = [mutant for mutant in every if any(fnmatch.fnmatchcase(mutant["name"], pattern) for pattern in args.only)]
     else:
@@ -213,13 +215,13 @@ def main():
     print(f"{len({mutant['gate'] for mutant in mutants})} gates, {len(mutants)} mutants, "
           f"{len(args.cpus)} runs at a time on cpus {','.join(map(str, args.cpus))}", flush=True)
     if stale:
-        print(f"FAIL gated-enable-mutants: listed as equivalent but not made: {', '.join(stale)}")
+        print(f"FAIL {args.label}: listed as equivalent but not made: {', '.join(stale)}")
         return 1
     if not campaign.benches[0][3]:
-        print(f"FAIL gated-enable-mutants: no plusarg sets in {args.design}")
+        print(f"FAIL {args.label}: no plusarg sets in {args.design}")
         return 1
     if not mutants:
-        print("FAIL gated-enable-mutants: no mutant selected")
+        print(f"FAIL {args.label}: no mutant selected")
         return 1
     campaign.execute(mutants)
     elapsed = time.time() - campaign.started
@@ -254,19 +256,19 @@ def main():
     print(f"{len(mutants)} mutants in {elapsed:.0f} s ({cpu_seconds:.0f} s of simulation); the bench misses "
           f"{len(survived)}" + (": " + ", ".join(survived) if survived else ""))
     if errors or "runs" not in reference:
-        print(f"FAIL gated-enable-mutants: no result for {', '.join(errors) or 'the reference'}")
+        print(f"FAIL {args.label}: no result for {', '.join(errors) or 'the reference'}")
         return 1
     if failing:
-        print("FAIL gated-enable-mutants: the unmutated RTL fails "
+        print(f"FAIL {args.label}: the unmutated RTL fails "
               + ", ".join(f"{run['bench']} {run['plusargs']}" for run in failing))
         return 1
     if wrongly_listed:
-        print(f"FAIL gated-enable-mutants: listed as equivalent but caught: {', '.join(wrongly_listed)}")
+        print(f"FAIL {args.label}: listed as equivalent but caught: {', '.join(wrongly_listed)}")
         return 1
     if survivors:
-        print(f"FAIL gated-enable-mutants: {len(survivors)} of {counted} survive the design's bench: {', '.join(survivors)}")
+        print(f"FAIL {args.label}: {len(survivors)} of {counted} survive the design's bench: {', '.join(survivors)}")
         return 1
-    line = f"PASS gated-enable-mutants: {len(caught)} of {len(mutants)} caught by the design's bench"
+    line = f"PASS {args.label}: {len(caught)} of {len(mutants)} caught by the design's bench"
     if listed:
         line += f"; the {len(listed)} others survive as listed equivalents: {', '.join(listed)}"
     print(line)

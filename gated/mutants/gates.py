@@ -242,7 +242,7 @@ def named_blocks(text, offset):
     return count
 
 
-def read_gates(rtl_dir):
+def read_gates(rtl_dir, top=TOP):
     sources = {}
     for name in sorted(os.listdir(rtl_dir)):
         if name.endswith(".sv") or name.endswith(".v"):
@@ -274,7 +274,7 @@ def read_gates(rtl_dir):
                     parents.setdefault(module, []).append((owner.group(1), instance.group(1), looped))
 
     def paths(module):
-        if module == TOP:
+        if module == top:
             return [""]
         found = []
         for parent, instance, looped in parents.get(module, []):
@@ -308,7 +308,7 @@ def read_gates(rtl_dir):
                 scopes = [scope + [(block, genvar, index)] for scope in scopes for index in range(bound)]
             module_paths = paths(owner.group(1))
             if not module_paths:
-                raise ValueError(f"{name}: {owner.group(1)} is not under {TOP}")
+                raise ValueError(f"{name}: {owner.group(1)} is not under {top}")
             for prefix in module_paths:
                 for scope in scopes:
                     path = prefix + "".join(f"{block}[{index}]." for block, _, index in scope) + instance
@@ -317,9 +317,9 @@ def read_gates(rtl_dir):
     return gates
 
 
-def mutants(rtl_dir):
+def mutants(rtl_dir, top=TOP):
     found = []
-    for gate in read_gates(rtl_dir):
+    for gate in read_gates(rtl_dir, top):
         if gate["gate"] in UNIT_GATES:
             continue
         reset, loads = terms(gate["expression"])
@@ -333,9 +333,9 @@ def mutants(rtl_dir):
     return found
 
 
-def same(rtl_dir, gate_name):
+def same(rtl_dir, gate_name, top=TOP):
     # a rewrite of the enable that changes nothing, which no bench may catch
-    for gate in read_gates(rtl_dir):
+    for gate in read_gates(rtl_dir, top):
         if gate["gate"] == gate_name:
             return dict(gate, kind="same", term="", changed=f"1'b0 || ({gate['expression']})",
                         name=f"{gate_name}:same")
@@ -370,13 +370,15 @@ def main():
     listing = commands.add_parser("list")
     listing.add_argument("rtl")
     listing.add_argument("--json")
+    listing.add_argument("--top", default=TOP)
     writing = commands.add_parser("write")
     writing.add_argument("rtl")
     writing.add_argument("name")
     writing.add_argument("out")
+    writing.add_argument("--top", default=TOP)
     args = parser.parse_args()
 
-    found = mutants(args.rtl)
+    found = mutants(args.rtl, args.top)
     if args.command == "list":
         if args.json:
             with open(args.json, "w") as handle:
