@@ -5,36 +5,23 @@ FLOW_SCRIPTS = $(wildcard flow/tenino_dpd/*.tcl)
 .PHONY: ci checks check-cases
 
 # the landing test, in the order of the flow
+# releases 1.1 to 2.0, whose sources are locked, keep their lock, design and bench here, and the rest of their checks run in
+# make signoff; the derivative runs through global placement with its checks
 ci:
 	python3 -m pytest -q model/
-	signoff run signoff/tenino_dpd.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) reset-x
-	$(MAKE) reset-x-cases
-	$(MAKE) ci-flow
-	$(MAKE) reset-x-netlist
-	$(MAKE) equiv
-	signoff run signoff/tenino_dpd.toml --early $(PLACED)
-	$(MAKE) checks
-	$(MAKE) check-cases
+	signoff run signoff/tenino_dpd.toml --only lock,design,bench
 	$(MAKE) mbist-sources
-	signoff run signoff/tenino_dpd_mbist.toml --only lock,design,bench,mutants
-	$(MAKE) reset-x-mbist
-	$(MAKE) reset-x-mbist-cases
-	$(MAKE) mbist-faults
-	$(MAKE) mbist-faults-cases
+	signoff run signoff/tenino_dpd_mbist.toml --only lock,design,bench
 	$(MAKE) capture-clear-sources
-	signoff run signoff/tenino_dpd_capture_clear.toml --only lock,design,bench,mutants
-	$(MAKE) reset-x-capture-clear
-	$(MAKE) reset-x-capture-clear-cases
-	$(MAKE) capture-clear-faults
-	$(MAKE) capture-clear-faults-cases
+	signoff run signoff/tenino_dpd_capture_clear.toml --only lock,design,bench
 	$(MAKE) gated-sources
-	signoff run signoff/tenino_dpd_gated.toml --only lock,design,bench,mutants
-	$(MAKE) gated-proof
-	$(MAKE) gated-place
-	$(MAKE) gated-equiv
-	signoff run signoff/tenino_dpd_gated.toml --early $(GATED_LAYOUT)/2_place.def
-	$(MAKE) gated-checks
+	signoff run signoff/tenino_dpd_gated.toml --only lock,design,bench
+	$(MAKE) t3-sources
+	signoff run signoff/tenino_dpd_t3.toml --only lock,design,bench,mutants
+	$(MAKE) t3-place
+	$(MAKE) t3-equiv
+	signoff run signoff/tenino_dpd_t3.toml --early $(T3_LAYOUT)/2_place.def
+	$(MAKE) t3-checks
 
 # floorplan and scan targets that sign-off does not measure
 checks: $(PLACED)

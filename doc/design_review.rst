@@ -424,3 +424,82 @@ gate-enable mutants caught by the design's bench once its six follow-on tests
 were added (run record 025), with the 8 that change no port listed with their
 reasons. R6, 872 leaves of
 at most eight sinks.
+
+Three-tap derivative
+--------------------
+
+The plan for tenino_dpd_t3, release 2.0's design at TAPS = 3 with seven macros
+in an outline of its own, was reviewed before any work on it. The reviewer
+confirmed 705 cycles an update at K = 9, a refill of 3,084 cycles, the
+self-test's 10,248 cycles, 45 matrix words and 255 updates, and that both macro
+rows fit the estimated core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The plan moved the matrix to index 6 and gave tap 2's table index 5.
+       The record's trail hold treats index 5 as the matrix, whose flag comes
+       one edge later than a table's, so a stuck-at-0 at tap 2's table, word
+       0, bit 0 would be recorded one operation early (0x0001_A3FF instead of
+       0x0001_A400). The self-test model and the fault bench knew six
+       memories.
+     - serious
+     - Indices 0 to 5 keep their meaning. Tap 2's table takes index 6 and
+       FAIL bit 14, and its flag lets the trail step on as a table's does.
+       The self-test model, the fault bench and the status mask follow TAPS.
+     - the fault bench on seven memories (memory 6 among its runs), the
+       self-test model's tests at TAPS = 3 (``model/test_t3.py``)
+   * - T2
+     - The bench instantiated tenino_dpd and failed any fit over 100,000
+       cycles, while a fit at K = 9 takes about 182,900.
+     - serious
+     - The bench takes the module's name from ``DPD_TOP``, which only
+       ``t3/design.json`` sets, and the fit bound from TAPS (100,000 up to
+       two taps, 225,000 at three).
+     - ``make t3-bench`` and ``make t3-bench-release-2.0``
+   * - T3
+     - The drive, tail and reset runs read case folders sized for K = 6, and
+       the generator could write no other.
+     - serious
+     - The generator takes TAPS and an output folder, and the klystron a
+       second memory coefficient that defaults to zero. At TAPS = 2 it writes
+       the locked case files byte for byte. At TAPS = 3 it writes
+       ``tests/cases/t3/`` from a klystron with two samples of memory, and
+       the bench chooses its folder by TAPS.
+     - the model test that regenerates the locked folders, ``make cases-t3``
+   * - T4
+     - Kept in tenino_dpd's slot, the derivative's die of about 3,330 x 832 um
+       is 76 um higher than the slot, and a 756 um high die would be 3,709 um
+       long, which is not 4:1.
+     - serious
+     - The derivative is for another chip, whose slot its outline sets: 4:1
+       at 53% by the core-size rule, with tenino_dpd's edge assignment, from
+       about 880 switching macro inputs.
+     - the floorplan's outline lines and the floorplan check
+   * - T5
+     - The twelve runs measured 22.4 s at two taps, with fits half as long as
+       at three, against sign-off's 40 s.
+     - minor
+     - The runs were timed at TAPS = 3 before the bench patch was written.
+     - sign-off's bench check
+   * - T6
+     - The S2 register to tap 1's delay registers is about 1.7 mm, not one
+       table width, and a clock channel at the middle of the edge would leave
+       two tables on one side.
+     - minor
+     - The specification places the clock channel east of the three tables
+       and derives the stage budgets again.
+     - the derivative's stage budgets and its placed timing
+   * - T7
+     - The plan left out the gating proof and the gate-enable mutants at
+       TAPS = 3 (about 114 gates, 26 of them new).
+     - minor
+     - Both run on the derivative.
+     - ``make t3-proof`` and ``make t3-enable-mutants``

@@ -419,3 +419,41 @@ whichever is longer (87 ns at the nominal clocks). That is long enough for the
 reset synchronizers, for the other side to see the reset, and for a bridge
 handshake that the reset interrupted to settle before either side starts
 another. Both resets may be asserted in any order and at any time.
+
+Three-tap derivative
+--------------------
+
+tenino_dpd_t3 has every port, register, command, reset behaviour and conflict
+outcome above, at TAPS = 3. Only these rows differ:
+
+=================  ===========================================================
+item               at TAPS = 3
+=================  ===========================================================
+ID                 0x5444_0301
+COEF_I, COEF_Q     j < 9; j of 9 or above completes with apb_pslverr
+TBL_E, TBL_S       tables m = 0 to 2 (0x4000, 0x4800, 0x5000); m = 3 completes
+                   with apb_pslverr
+PMAT_I, PMAT_Q     words 0 to 44 hold the matrix after a fit (NW = 45)
+STATUS.LOADED      bits 18:16 are the loaded flags of taps 2 to 0, all three
+                   in use
+MBIST_STATUS.FAIL  bits 14:8, memory i in bit 8 + i
+MBIST_FAILURE      memory index 6 is tap 2's table
+fit and refill     255 updates, at most 225,000 clk_core cycles together
+=================  ===========================================================
+
+The memory self-test covers seven SRAMs in 10,248 clk_core cycles:
+
+=====  ================  =====================
+index  memory            read over APB as
+=====  ================  =====================
+0      drive buffer      CAPDRV
+1      forward buffer    CAPFWD
+2      reflected buffer  CAPRFL
+3      table of tap 0    TBL_E, TBL_S, m = 0
+4      table of tap 1    TBL_E, TBL_S, m = 1
+5      matrix            PMAT_I, PMAT_Q
+6      table of tap 2    TBL_E, TBL_S, m = 2
+=====  ================  =====================
+
+If the matrix and tap 2's table fail at the same edge, index 5 is recorded, as
+the lower index.

@@ -1568,3 +1568,216 @@ fit_settings       commands           LAMBDA and GNORM written during a fit leav
 fit_readback       fit_extremes       buffer and matrix reads during a fit leave its result
 mbist_record       tail               MBIST_FAILURE names the first read that test_mode spoils
 =================  =================  ============================================================
+
+Three-tap derivative
+--------------------
+
+tenino_dpd_t3 is release 2.0's design at TAPS = 3, hardened as a block of its
+own for another chip. It serves a klystron with two samples of memory, which two
+taps cannot correct. It holds a third gain table on its own macro, seven macros
+in all, in an outline of its own that the core-size rule derives at 53%. Its
+clocks, modes, ports, pin edges, port budgets, corners, margins and checks are
+release 2.0's, and so is every function outside this section. The top module
+and the cell are named tenino_dpd_t3, so that both blocks can stand in one
+library. The sources are release 2.0's assembled sources with
+``t3/rtl.patch``, and the testbench is release 2.0's with ``t3/tb.patch``.
+
+Parameters
+~~~~~~~~~~
+
+=====================  ============  ============
+quantity               two taps      three taps
+=====================  ============  ============
+TAPS                   2             3
+K coefficients         6             9
+NW matrix words        21            45
+NU updates             256           255
+ID                     0x5444_0201   0x5444_0301
+gain tables            2             3
+gated register banks   88            114
+=====================  ============  ============
+
+The registers that depend on TAPS are listed in the interface specification,
+section Three-tap derivative.
+
+Fit and refill
+~~~~~~~~~~~~~~
+
+The phase table of section Cycle budget at K = 9:
+
+==========================================  ===========  ============
+phase                                       K = 6        K = 9
+==========================================  ===========  ============
+basis of the TAPS samples, 9 a tap           18           27
+pi = P u                                     144          324
+denominator                                  12           18
+prediction error                             24           36
+q and e'                                      3            3
+h                                            12           18
+w update                                     24           36
+P update, K(K-1)/2 off-diagonal x 6,         108          243
+K diagonal x 3
+total                                        345          705
+==========================================  ===========  ============
+
+255 updates take 179,775 cycles and the refill of three tables 3,084, so fit
+and refill take 182,859 cycles by the table. The bound is the requirement's
+100,000 at two taps scaled by (9/6)^2, 225,000 cycles. The divider's result is
+needed 27 cycles after it starts and is ready in 39, as at K = 6.
+
+Memories
+~~~~~~~~
+
+=====  ================  ==================================  ========  ========
+index  memory            instance                            words     FAIL bit
+=====  ================  ==================================  ========  ========
+0      drive buffer      u_capture.u_cap_drv.u_macro         512 x 32  8
+1      forward buffer    u_capture.u_cap_fwd.u_macro         512 x 32  9
+2      reflected buffer  u_capture.u_cap_rfl.u_macro         512 x 32  10
+3      table of tap 0    u_drive.g_tap[0].u_table.u_macro    256 x 64  11
+4      table of tap 1    u_drive.g_tap[1].u_table.u_macro    256 x 64  12
+5      matrix            u_fit.u_pmat.u_macro                64 x 64   13
+6      table of tap 2    u_drive.g_tap[2].u_table.u_macro    256 x 64  14
+=====  ================  ==================================  ========  ========
+
+Indices 0 to 5 keep their meaning. The self-test covers the seven memories in
+10,248 cycles, since the 512-word buffers set the count. Tap 2's table flags a
+failing read on the same edge as the other tables, one edge before the matrix,
+so its flag lets the record's trail step on as theirs do. When the matrix and
+tap 2's table flag on the same edge, the lower index, 5, is recorded with the
+matrix's own read, and the trail holds for it. A stuck-at-0 at tap 2's table,
+word 0, bit 0 reads MBIST_STATUS 0x0000_4002 and MBIST_FAILURE 0x0001_C400.
+MBIST_FAILURE keeps its layout, since index 6 fits its three bits.
+
+Outline
+~~~~~~~
+
+The core-size rule of section Core size, applied to the synthesized netlist of
+the derivative (1_floorplan.log of the first full pass, run record 030):
+
+=================================  ==========================
+quantity                           value
+=================================  ==========================
+netlist cell area                  659,146 um2
+flops                              5,864
+macro inputs that switch           881
+planned cell area                  865,800 um2
+macro area                         569,190 um2
+die                                3,356.64 x 839.16 um
+                                   (2,816,758 um2)
+core                               3,336.48 x 816.48 um
+planned utilization                52.7%
+=================================  ==========================
+
+The edges keep tenino_dpd's assignment: drive in on the west edge, drive out on
+the east, the feedback pins on the north edge through their channel, and the
+clock, test and APB pins on the south edge.
+
+Macro rows
+~~~~~~~~~~
+
+The north row is release 2.0's, longer: u_cap_fwd, the feedback channel,
+u_cap_rfl, u_pmat and u_cap_drv from west to east, with the spare width in the
+two gaps. The south row holds, from west to east, the input stages, the three
+tables in tap order two halos (40 um) apart, the clock channel, and the output
+stages and APB block. A channel at the middle of the edge would leave two tables
+on one side, which need about 1,660 um with their halos, nearly the whole half
+core. The tables and the channel are centred in the core, so that the input
+stages and the east block each get 421.92 um.
+
+================  ==================  ====================
+object            x from, um          x to, um
+================  ==================  ====================
+table of tap 0    432.00              1,216.48
+table of tap 1    1,256.16            2,040.64
+table of tap 2    2,080.32            2,864.80
+clock channel     2,864.80            2,924.00
+================  ==================  ====================
+
+clk_core enters at 2,894.40 um, the middle of the clock channel, with rst_core_n
+and the test pins beside it. The APB pins stand at the middle of the east
+block, with pclk and presetn at their east end.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+The delay line runs from table to table. x(n-1) and u(n-1) are registered at
+tap 1's table from the S2 register, across the input stages and tap 0's table,
+and x(n-2) and u(n-2) at tap 2's table from tap 1's delay registers. The S8
+sum stands in the middle third of tap 1's table, above its products, so that
+tap 0's and tap 2's products each travel about one table width. S9 stays at its
+pins on the east edge. The lengths are the longest Manhattan distances between
+the scripted sites of the two register groups, from slices.csv of run record
+031, at 0.5 ns a millimetre.
+
+==========  ===========================================  ========  ========
+stage       path                                         length    wire
+==========  ===========================================  ========  ========
+S1          s0 (west edge) to s1                         0.30 mm   0.15 ns
+S2          s1 to s2                                     0.29 mm   0.14 ns
+S3          s2 to the tap 0 registers over its table     1.26 mm   0.63 ns
+S3          s2 to tap 1's delay registers                1.78 mm   0.89 ns
+S3          tap 1's to tap 2's delay registers           0.96 mm   0.48 ns
+S4          table outputs to s4_entry, s4_slope          0.02 mm   0.01 ns
+S8          tap 0's or tap 2's s7 to s8                  1.46 mm   0.73 ns
+S8          tap 1's s7 to s8                             0.60 mm   0.30 ns
+S9          s8 to drv_out at the east edge               2.15 mm   1.08 ns
+==========  ===========================================  ========  ========
+
+The S8 sum adds three products instead of two, one more level of carry-save
+addition, and S9 only rounds and saturates. The APB slave's handshake and
+response registers (state, pready, pslverr, bridge_req) are fixed at its pins,
+because the bridge otherwise draws them about 370 um towards the core, away
+from the pclk root where the tree builder leaves their clock gate u_cg_apb.
+
+Clock tree
+~~~~~~~~~~
+
+The clock stage is release 2.0's: leaves of at most six sinks, both clock pins
+of each macro on one leaf with room, each gate moved beside its bank before the
+tree, and a skew bound of 150 ps. The root buffer is the one that the tree
+builder chooses, since the derivative has no earlier release's window to meet.
+From clk_core's pin, the farthest sink lies 2.88 mm along the core against
+1.51 mm in release 2.0, so the tree's latest arrival is allowed release 2.0's
+1.49 ns plus 0.5 ns a millimetre for the 1.37 mm more, rounded down to 2.10 ns.
+The earliest is bounded at 0.50 ns, below which a sink would hang under the
+root's first levels. The registers at the drive-in, drive-out and feedback
+ports must stand within 2% of the period of the clock's mean arrival, as in
+release 2.0.
+
+==================================  ==================
+target                              value
+==================================  ==================
+insertion, every clk_core register  0.50 to 2.10 ns
+and macro clock pin, slow corner
+skew bound of the tree builder      150 ps
+port registers from the mean        at most 0.17 ns
+==================================  ==================
+
+Test, resets, spares and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight scan chains stay, seven on clk_core of about 810 flops and one on pclk.
+The core's reset tree has about 5,700 sinks, so it keeps five levels and the
+bound of six cells in series (section Reset distribution). The spare groups are
+release 1.1's plan, placed by region over the new outline. The grid keeps its
+layers, widths and pitch over the new outline. Synthesis keeps the reset
+synchronizers' outputs as written, because at this size it otherwise rebuilds
+their test bypass muxes behind inverters, where the reset trees cannot start.
+
+Verification
+~~~~~~~~~~~~
+
+The case generator takes TAPS and an output folder. Its klystron has a second
+memory coefficient, 0.05 at -60 degrees beside the first, 0.1 at -30 degrees,
+which is zero unless TAPS is 3. At TAPS = 2 the generator writes the locked
+case files byte for byte. At TAPS = 3 it writes ``tests/cases/t3/``, and the
+testbench reads that folder at three taps. ``t3/tb.patch`` changes only
+named lines: the module's name from ``DPD_TOP``, which only ``t3/design.json``
+sets, the case folder and the fit bound by TAPS, the fit time-outs at twice the
+bound, and the self-test's status mask and memory count. The patched testbench
+passes on the derivative's RTL and on release 2.0's. The fault bench covers
+seven memories, nine of its 63 faults in tap 2's table. The gating proof and
+the gate-enable mutants run on the derivative, and so do the four-state reset
+check, scan shift, the equivalence chain to the final netlist and every layout
+check of release 2.0.

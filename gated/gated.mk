@@ -113,7 +113,7 @@ gated-equiv-final: gated-equiv gated-equiv-chain gated-equiv-chain-case
 # release 2.0's sign-off, after release 1.3's, with the same arguments, and every own check of its layout and sources first
 # a failing own check is reported and the rest still run, sign-off included, and the target fails at the end
 # the layout checks' failing cases take the baseline's layout, where the macros' clock pins are apart, so it is built first
-GATED_OWN_CHECKS := gated-picture gated-routed-checks gated-layout-checks gated-baseline gated-layout-cases gated-handoff gated-equiv-final \
+GATED_OWN_CHECKS := gated-picture gated-checks gated-routed-checks gated-layout-checks gated-baseline gated-layout-cases gated-handoff gated-equiv-final \
 	gated-proof gated-proof-cases gated-reset-x gated-reset-x-cases gated-reset-x-netlist gated-faults gated-faults-cases \
 	gated-faults-netlist gated-enable-mutants gated-enable-mutants-cases
 

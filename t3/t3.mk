@@ -114,8 +114,9 @@ signoff/tenino_dpd_t3.sources-sparse.toml: $(T3_LAYOUT)/5_final.def flow/scripts
 
 # the derivative's sign-off, after release 2.0's, with the same arguments, and every own check of its layout and sources first
 # a failing own check is reported and the rest still run, sign-off included, and the target fails at the end
-T3_OWN_CHECKS := t3-picture t3-routed-checks t3-checks t3-layout-checks t3-handoff t3-equiv-final t3-proof t3-reset-x \
-	t3-reset-x-cases t3-reset-x-netlist t3-bench-release-2.0 t3-faults t3-faults-cases t3-faults-netlist t3-enable-mutants
+T3_OWN_CHECKS := t3-picture t3-routed-checks t3-checks t3-layout-checks t3-handoff t3-equiv-final t3-proof t3-proof-cases t3-reset-x \
+	t3-reset-x-cases t3-reset-x-netlist t3-bench-release-2.0 t3-faults t3-faults-cases t3-faults-netlist t3-enable-mutants \
+	t3-enable-mutants-cases
 
 .PHONY: t3-signoff
 t3-signoff: t3-final
