@@ -99,7 +99,7 @@ equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 		$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	grep -q "^  - 'in/ref.v'$$" $(EQUIV_DIR)/job.yaml && grep -q "^  - 'in/net.v'$$" $(EQUIV_DIR)/job.yaml \
 		|| { echo "FAIL equiv-netlists: $(EQUIV_JOB) does not name in/ref.v and in/net.v as the two designs"; exit 1; }
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	(cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1); status=$$?; \
 	tail -5 $(EQUIV_DIR)/equiv.log; \
 	if [ -z "$(EQUIV_CHANGE)" ]; then \
 		test $$status -eq 0 || { echo "FAIL equiv-netlists: $(EQUIV_NETLIST) against $(EQUIV_GOLDEN) gave exit $$status"; exit 1; }; \
