@@ -503,3 +503,27 @@ rows fit the estimated core.
      - minor
      - Both run on the derivative.
      - ``make t3-proof`` and ``make t3-enable-mutants``
+
+The T1 fix says that tap 2's flag joins the table terms of the trail hold. Read
+literally, that adds "and not tap 2's flag" to the matrix's hold term, and
+then a matrix failure and a tap 2 failure on the same edge would record index
+5 with tap 2's read address. Since the lower index is recorded, the RTL leaves
+the matrix's term as it was, so that the record keeps the matrix's own read,
+and tap 2's flag alone lets the trail step on as the other tables' flags do.
+The self-test model does the same. No single fault of the fault bench makes
+the matrix and tap 2's table fail on the same edge, so no test covers that
+corner.
+
+The runs named there gave, on the derivative (run records 028 to 031): T1, the
+fault bench passing on seven memories on the RTL and both netlists, nine of
+its 63 faults in tap 2's table, and MBIST_FAILURE 0x0001_C400 for the stuck-at-0
+at its word 0, bit 0 in the model. T2, the derivative's bench passing all 12
+runs on its own RTL and on release 2.0's. T3, the model test that regenerates
+the locked folders byte for byte, and 131 model tests passing. T4, the die of
+3,356.64 x 839.16 um from the rule, with the floorplan check's outline within
+one row of 4:1. T5, the runs at 38 to 39 s of simulation against 40 in the
+timing that came first, and sign-off's bench check passing. T6, placed timing
+met at +0.130 ns with the long hops carrying little logic. T7,
+``PASS gated-proof: 325 registers, 114 gated banks proved`` and 267 of 275
+gate-enable mutants caught, the 8 others release 2.0's listed equivalents.
+

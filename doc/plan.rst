@@ -1598,7 +1598,10 @@ gated register banks   88            114
 =====================  ============  ============
 
 The registers that depend on TAPS are listed in the interface specification,
-section Three-tap derivative.
+section Three-tap derivative. The planned size is 44,100 logic cells and seven
+macros, from the first synthesis of the derivative's RTL (run record 028). The
+plan's first figure, 48,000, came from release 1.1's RTL at three taps, before
+release 2.0 dropped the hold logic of its gated banks.
 
 Fit and refill
 ~~~~~~~~~~~~~~

@@ -6,6 +6,11 @@ chip with release 1.0's outline and pins. Release 2.0 is the hand-off. Each
 release is a commit, and a clean checkout of it rebuilds its layout (section
 Rebuilding a release).
 
+Since commit ffb796b, which added the three-tap derivative to CI, ``make ci``
+keeps only the lock, design and bench checks of these releases, whose sources
+are locked. The checks that CI ran for them before, as each release's section
+below lists, run in ``make signoff``.
+
 =======  =======  ===========  ==============================================================
 release  commit   release run  state
 =======  =======  ===========  ==============================================================
@@ -40,7 +45,8 @@ both netlists, and the gate-enable mutants with their cases, and then
 and ``make gated-measure`` rebuild the baseline and the measurement (records
 019 and 020).
 
-``make ci`` runs the sign-off checks lock, design, bench and mutants of
+Until the derivative joined CI (commit ffb796b), ``make ci`` ran the sign-off
+checks lock, design, bench and mutants of
 ``signoff/tenino_dpd_gated.toml``, the proof against release 1.3, the flow
 through placement with the placed netlist's equivalence, the early sign-off of
 that placement and the floorplan and scan checks. The four-state reset check,
@@ -149,8 +155,8 @@ and the GDS layer by layer against release 1.2 with their failing cases,
 ``capture-clear-handoff``, ``reset-x-capture-clear`` and
 ``capture-clear-faults``, each with its failing cases, and
 ``capture-clear-faults-netlist``. ``make capture-clear-paths`` reads the three
-changed path groups on release 1.2 for comparison. ``make ci`` runs the
-sign-off checks lock, design, bench and mutants of
+changed path groups on release 1.2 for comparison. Until commit ffb796b,
+``make ci`` ran the sign-off checks lock, design, bench and mutants of
 ``signoff/tenino_dpd_capture_clear.toml`` on its own patched copy, its
 four-state reset check and the fault bench on each memory, each with its
 failing cases.
@@ -328,8 +334,8 @@ counts only outside a release. ``make mbist-faults`` and
 ``mbist-checks``, ``mbist-handoff``, ``reset-x-mbist`` and ``mbist-faults``,
 each with its failing cases, and ``mbist-faults-netlist``.
 ``make mbist-recoverable`` measures the area that release 1.1 can give back at
-the kit's margin. ``make ci`` runs the sign-off checks lock, design, bench and
-mutants of ``signoff/tenino_dpd_mbist.toml`` on the patched copy, its
+the kit's margin. Until commit ffb796b, ``make ci`` ran the sign-off checks
+lock, design, bench and mutants of ``signoff/tenino_dpd_mbist.toml`` on the patched copy, its
 four-state reset check and the fault bench on each memory, each with its
 failing cases.
 
@@ -374,7 +380,8 @@ clock insertion delays              ``tenino_dpd_{func,shift}_{slow,fast}_latenc
 checksums                           ``SHA256SUMS``
 ==================================  ==================================================
 
-``make ci`` begins with the model tests and then runs, for release 1.1, the
+Until commit ffb796b, ``make ci`` began with the model tests and then ran, for
+release 1.1, the
 sign-off checks lock, design, bench, coverage and mutants, the four-state reset
 check, the flow through placement, the equivalence of the placed netlist with
 the RTL, the early sign-off of the placed design and the floorplan and scan

@@ -33,6 +33,10 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 023    4c05a65  sign-off    +0.331    0         +0.062     188 tracks     0      674,238
 024    edbdb1b  release     +0.331    0         +0.062     188 tracks     0      674,238
 027    b07533d  release     +0.331    0         +0.062     188 tracks     0      674,238
+028    9c5ffeb  synthesis   met (7)   0         n/a        n/a            n/a    658,924
+029    (8)      placement   +0.130    0         n/a        8 (2)          n/a    799,169
+030    (8)      sign-off    +0.259    0         +0.060     19 tracks      0      869,780
+031    9c5ffeb  sign-off    +0.269    0         +0.065     7 tracks       0      874,133
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -41,6 +45,8 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 (4) The metal-only change routes only its eight touched nets, with every other net held as fixed wiring.
 (5) Release 2.0's baseline (019) and first gated layout (021), judged by sign-off's slack, electrical, placement, power and clocks checks only.
 (6) The first form of the gated RTL, not committed (record 021).
+(7) The derivative tenino_dpd_t3 at TAPS = 3 (records 028 to 031); synthesis's estimate met 8.695 ns with 0.05 ns to spare.
+(8) 9c5ffeb's RTL and scripts, with the derivative's bit slices and clock root as they stood before record 030's findings.
 Records 020, 022, 025 and 026 decided a measurement, clock-tree trials, the bench and the equivalence, and have no row of their own. The global-route figure of 023, 024 and 027 was read from the rebuilt layout's route log, the same DEF.
 
 Records:
@@ -115,3 +121,14 @@ Records:
 * 027-release-2.0.rst: make signoff --release from a clean checkout of
   b07533d with all four releases: 1.1, 1.3 and 2.0 pass, 1.2 fails only its
   listed mutants row; every DEF as before; release 2.0 becomes the hand-off
+* 028-t3-trial-synthesis.rst: the derivative's netlist at TAPS = 3, 44,123
+  logic cells against the plan's 48,000, and the reset synchronizers' outputs
+  kept through synthesis
+* 029-t3-first-placement.rst: the derivative placed on its designed floorplan
+  at 115 MHz, +0.130 ns
+* 030-t3-first-full-pass.rst: the derivative's first layout and whole
+  sign-off, failing only its record check, and the clock gate check on
+  u_cg_apb
+* 031-t3-rtl-freeze.rst: the second pass, SIGNOFF PASS for tenino_dpd_t3
+  with three project checks failing (insertion, u_cg_mbist, the equivalence
+  case), and the RTL freeze with its die; picture 031-layout.png

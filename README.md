@@ -84,7 +84,31 @@ so flat timing across a hierarchy has nothing to judge.
 
 ## Three-tap derivative (tenino_dpd_t3)
 
-The three-tap derivative is in work; its state is given in runs/runs.rst.
+tenino_dpd_t3 is release 2.0's design at TAPS = 3 for another chip: a third
+gain table on its own macro (seven in all), a klystron with two samples of
+memory, and an outline of its own from the core-size rule
+(`doc/plan.rst`, section Three-tap derivative). Its RTL is frozen
+(`t3/rtl.patch`, commit 9c5ffeb), and it has passed a first full pass and a
+second one. It is not released: closure and the release come once its outline
+joins the locked limits. Figures from record 031 (commit 9c5ffeb,
+`make t3-signoff SIGNOFF_ARGS=--record`).
+
+| target | required | measured (tenino_dpd_t3) | status |
+| --- | --- | --- | --- |
+| sign-off, whole, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
+| clk_core at the slow corner | 8.695 ns | setup +0.269 ns, hold +0.065 ns | met |
+| fit and refill | <= 225,000 cycles | 182,951 cycles; latency 9; self-test 10,248 | met |
+| die from the core-size rule | 4:1 at 53% | 3,356.64 x 839.16 um (2,816,758 um2), to be locked as the goal | set |
+| utilization by the project's script | <= 53% | 53.0% | met, at the bar |
+| logic cells | plan 44,100 (first figure 48,000) | 44,123 | met |
+| clk_core insertion | 0.50 to 2.10 ns | 1.660 to 2.157 ns | open |
+| gates beside their banks | <= 100 um or the bank's spread | u_cg_mbist 386.9 um | open |
+| final netlist against the RTL | by the chain of release 2.0 | both proofs EQUIVALENT; the committed bad case is refused | met |
+| gating proof, enable mutants | every bank; each caught | 114 banks; 267 of 275, 8 listed equivalents | met |
+
+The other project checks of release 2.0 pass on it (record 031). `make
+signoff` builds it after the four releases, and `make handoff` writes its views
+to `build/t3/layout/handoff/` under the cell name tenino_dpd_t3.
 
 ## Building and testing
 
@@ -103,12 +127,18 @@ equivalence tools that `tools/README.rst` lists with their versions.
 | `make pictures` | the full-width layout and the congestion map |
 | `make ir-sparse`, `make power-peak`, `make liberty-arcs` | the static drop with the chip's straps every 150 um, the vectorless power for the grid, and the worst read-back paths on the kit's standard-cell Liberty and on sign-off's copy |
 
-`make ci` runs the model tests and, for releases 1.1 to 2.0, the checks that
-`doc/releases.rst` lists with each, with their failing cases. It passed in 15
-minutes 10 seconds at four threads in a clean clone of 40d139b with an empty
-HOME. Release 2.0's four-state reset check, and the failing cases of it and of
-the proof, run in `make signoff` only, to keep CI under 20 minutes. A
-configuration is signed off only when `signoff` gives SIGNOFF PASS for it.
+`make ci` runs the model tests, the lock, design and bench checks of releases
+1.1 to 2.0, whose sources are locked, and for the derivative the lock, design,
+bench and mutants checks, its layout through global placement, the placed
+netlist's equivalence with its RTL, the early sign-off and the floorplan and
+scan checks. Everything else that CI ran for releases 1.1 to 2.0 before the
+derivative came (coverage and mutants, the four-state reset checks, the fault
+benches, release 1.1's and 2.0's placed-netlist equivalence and floorplan and
+scan checks, and the gating proof) runs in `make signoff`, where the whole
+sign-off of each release stands in for its early one. CI passed in
+14 minutes 1 second at four threads in a clean clone of ffb796b with an empty
+HOME. A configuration is signed off only when `signoff` gives SIGNOFF PASS for
+it.
 
 ## Documents
 
