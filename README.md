@@ -136,8 +136,8 @@ derivative came (coverage and mutants, the four-state reset checks, the fault
 benches, release 1.1's and 2.0's placed-netlist equivalence and floorplan and
 scan checks, and the gating proof) runs in `make signoff`, where the whole
 sign-off of each release stands in for its early one. CI passed in
-14 minutes 1 second at four threads in a clean clone of ffb796b with an empty
-HOME. A configuration is signed off only when `signoff` gives SIGNOFF PASS for
+10 minutes 13 seconds at four threads in a clean clone of 4a924c3 with an
+empty HOME (14 minutes 1 second for ffb796b, beside a sign-off run). A configuration is signed off only when `signoff` gives SIGNOFF PASS for
 it.
 
 ## Documents
