@@ -561,3 +561,20 @@ layer. The chip's fill must bring every layer over the block, from the active
 and poly layers to TopMetal2, to the kit's density rules. The block's sign-off
 did not run those rules (run 008). TopMetal2 is left wholly to the chip for its
 supply straps, its routing and its fill.
+
+Three-tap derivative
+--------------------
+
+tenino_dpd_t3 is the three-tap derivative for another chip, whose slot its own
+outline sets: 3,356.64 x 839.16 um, with tenino_dpd's edge assignment and pin
+order, and the pins spread over the longer edges (``doc/plan.rst``, section
+Three-tap derivative). It has every port, clock, reset, scan chain and supply
+pin of tenino_dpd, and the registers that depend on TAPS are listed in the
+interface specification. ``make handoff`` writes its views to
+build/t3/layout/handoff with the file names above, tenino_dpd replaced by
+tenino_dpd_t3, which is also the name of the cell in the GDS, the LEF macro and
+the Liberty cell, so that both blocks can stand in one library. Its clock
+arrives at its registers 1.66 to 2.16 ns after clk_core's pin at the slow
+corner (run record 031), later than tenino_dpd's, and the chip's clock must be
+balanced to that. The derivative is not released, and its views are those of
+its RTL freeze, for floorplanning the chip.
