@@ -81,6 +81,15 @@ drives the seven macros' A_BIST_EN on the falling edge and was placed at
 x = 634 um, 1.5 mm west of the rest. Both are left to closure, with the fit
 branch's depth and the placement of ``bist_on`` as the first things to read.
 
+A trial after this pass, in a scratch folder and not committed, fixed
+``bist_on`` beside the rest of its bank, at the edge between taps 1 and 2, and
+ran the same flow. Insertion then passed (within 0.50 to 2.10 ns) and routed
+setup read +0.150 ns at the routed repair, but the gate check failed on two
+other gates (u_cg_apb at 106.3 um, u_regs.u_cg_access at 539.6 um). In three
+passes three different gates ended off their banks, so the cause is that the
+tree builder moves gates that the clock stage had placed beside their banks.
+Closure starts there, not at single registers.
+
 The equivalence case's nand2 lay in the fit engine's coefficient logic. The
 checker named it as the suspect but gave no verdict (exit 2) within 750 s, and
 again within 2,000 s, because with the change the register behind it has no
