@@ -110,9 +110,9 @@ Listed weaknesses (records 028 to 031): the twelve bench runs took 38 to 39 s
 of simulation against sign-off's 40 s when timed; the routed utilization stands
 at the bar (53.0%); no test makes the matrix and tap 2's table fail on the same
 edge, where the record keeps index 5; the rtl check leaves 716 of 18,897 compare
-points to random cycles; and the equivalence chain leaves a difference between
-registers undecided (exit 2, a failure) and refuses only differences that reach
-a macro pin or a port.
+points to random cycles; and the equivalence chain left a changed cell between two
+registers undecided (exit 2, which fails the check), so its committed bad case
+is a cell in front of a macro's pins.
 
 The other project checks of release 2.0 pass on it (record 031). `make
 signoff` builds it after the four releases, and `make handoff` writes its views
