@@ -132,3 +132,7 @@ Records:
 * 031-t3-rtl-freeze.rst: the second pass, SIGNOFF PASS for tenino_dpd_t3
   with three project checks failing (insertion, u_cg_mbist, the equivalence
   case), and the RTL freeze with its die; picture 031-layout.png
+* 032-t3-clean-builds.rst: make signoff from a clean clone of 4f59276 (every
+  release's DEF byte for byte, SIGNOFF PASS for all four outside a release)
+  and make t3-signoff from a clean clone of e09b56b (the derivative's DEF of
+  record 031, SIGNOFF PASS, its clock stage checks failing)

@@ -59,8 +59,11 @@ empty build folder, 1 hour 29 minutes) gave SIGNOFF PASS for tenino_dpd-gated
 (tenino_dpd-capture_clear, 31 checks) passed again, with their DEFs byte for
 byte as in record 024. Release 1.2 (commit 8deb842) is still not signed off at
 a release, because tenino_dpd-mbist failed mutants (25 of 30) with 30 checks
-passed (`doc/releases.rst`, section Release 1.2), so `make signoff` ends with
-an error after running all four configurations. tenino_dpd is one flat block,
+passed (`doc/releases.rst`, section Release 1.2), so a release run of `make signoff` ends with
+an error after running all four configurations. A clean build of 4f59276
+(record 032) rebuilt every release's DEF byte for byte and gave SIGNOFF PASS
+for all four outside a release, and `make signoff` now goes on to the
+derivative, whose clock stage checks fail, so it ends with an error. tenino_dpd is one flat block,
 so flat timing across a hierarchy has nothing to judge.
 
 | release | open item | record |
@@ -91,7 +94,8 @@ memory, and an outline of its own from the core-size rule
 (`t3/rtl.patch`, commit 9c5ffeb), and it has passed a first full pass and a
 second one. It is not released: closure and the release come once its outline
 joins the locked limits. Figures from record 031 (commit 9c5ffeb,
-`make t3-signoff SIGNOFF_ARGS=--record`).
+`make t3-signoff SIGNOFF_ARGS=--record`), which a clean clone of e09b56b
+rebuilt byte for byte with SIGNOFF PASS, 30 checks (record 032).
 
 | target | required | measured (tenino_dpd_t3) | status |
 | --- | --- | --- | --- |
