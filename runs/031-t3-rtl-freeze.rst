@@ -99,6 +99,40 @@ address pins, which the checker refuses at the macro pins
 run alone after the pass). A difference between registers can thus end
 undecided, which still fails the check.
 
+Bench patch
+-----------
+
+``t3/tb.patch`` changes these lines of release 2.0's locked bench (line numbers
+of the patched files). Every new value equals the old one at two taps.
+
+=========================  ========================  ===============================================
+file                       lines                     change
+=========================  ========================  ===============================================
+dpd_tb_pkg.sv              51 to 53                  ``CASE_DIR`` (tests/cases/ or tests/cases/t3/)
+                                                     and ``FIT_BOUND`` (100,000 or 225,000) by TAPS
+dpd_tb_pkg.sv              66                        ``MB_FAIL`` 0x3F00, 0x7F00 at three taps
+tenino_dpd_tb.sv           3 to 5, 47                ``DPD_TOP``, default tenino_dpd, names the dut
+tenino_dpd_tb.sv           1104, 1141, 1162, 1854,   case folders from ``CASE_DIR``
+                           2744, 3066
+tenino_dpd_tb.sv           1128                      the fit bound from ``FIT_BOUND``
+tenino_dpd_tb.sv           1096, 1428, 1664, 1929,   fit time-outs at ``2 * FIT_BOUND`` (200,000 at
+                           2490, 3089, 3119          two taps), so that a legal fit is not taken as
+                                                     hung
+tenino_dpd_mbist_tb.sv     3 to 5, 256               ``DPD_TOP`` names the dut
+tenino_dpd_mbist_tb.sv     11, 51                    seven memories at three taps, tap 2's table as
+                                                     index 6
+tenino_dpd_mbist_tb.sv     218, 219, 221             depth, width and twin of memory 6 (256, 64,
+                                                     tap 1's table)
+tenino_dpd_mbist_tb.sv     223, 790                  the fault cases from ``CASE_DIR``, the memory
+                                                     range in the message
+=========================  ========================  ===============================================
+
+Timed before the patch was finished, the twelve runs took 38.0 to 39.0 s of
+simulation at three taps against 18.6 s at two, with fit_extremes and
+commands (three fits each) and the workload (two) the longest. The same run
+varied by up to 30% with the machine's load, so the bench stands close to
+sign-off's 40 s, which its check passed in records 030 to 032.
+
 RTL freeze
 ----------
 
