@@ -27,7 +27,15 @@ baseline e754fc7. The flow's changes for the derivative (the top, floorplan and
 slice scripts from the build, the hand-off's file names, the clock stage's root
 choice) leave the releases' layouts as they were. Release 1.2 passes here
 because the run was not a release run: its mutants check counts both benches
-outside a release, and its tool: row is about the count at a release. No
+outside a release, and its tool: row is about the count at a release. Its tool: row was tried again in the same clone,
+with ``signoff run signoff/tenino_dpd_mbist.toml --release`` into a folder of
+its own, and stays as it was::
+
+  FAIL  mutants      1 of 2 items passed, 279 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  SIGNOFF FAIL tenino_dpd-mbist (not signed off): 30 passed; failed: mutants
+
+No
 ``FAIL gated-signoff`` line appeared, so release 2.0's own checks, now with the
 floorplan and scan checks that left CI, passed with their cases.
 
