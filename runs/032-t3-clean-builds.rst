@@ -42,6 +42,18 @@ floorplan and scan checks that left CI, passed with their cases.
 Derivative
 ----------
 
+In the clone of 4f59276, ``make signoff`` went on to the derivative after
+release 2.0 and ended after 3 hours 42 minutes in all::
+
+  FAIL t3-signoff: t3-layout-checks
+  FAIL t3-signoff: t3-equiv-final
+  SIGNOFF FAIL tenino_dpd_t3 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+  make: *** [Makefile:145: signoff] Error 1
+
+That commit held neither the derivative's row in runs/signoff.csv nor the
+equivalence case of record 031, which came with the next commits. Its final
+DEF was record 031's, 50a7249.
+
 The clean clone of e09b56b gave the final DEF of record 031 byte for byte
 (50a7249), also at six threads where record 031 ran eight, and::
 
