@@ -511,8 +511,10 @@ then a matrix failure and a tap 2 failure on the same edge would record index
 the matrix's term as it was, so that the record keeps the matrix's own read,
 and tap 2's flag alone lets the trail step on as the other tables' flags do.
 The self-test model does the same. No single fault of the fault bench makes
-the matrix and tap 2's table fail on the same edge, so no test covers that
-corner.
+the matrix and tap 2's table fail on the same edge. The fault bench's run with
+``+memory=5 +pair=6`` covers that corner with an idempotent coupling in each
+memory, both first read in M5 on consecutive operations, and expects
+MBIST_FAILURE 0x0001_AA29, the matrix's own read.
 
 The runs named there gave, on the derivative (run records 028 to 031): T1, the
 fault bench passing on seven memories on the RTL and both netlists, nine of

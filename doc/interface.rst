@@ -456,4 +456,18 @@ index  memory            read over APB as
 =====  ================  =====================
 
 If the matrix and tap 2's table fail at the same edge, index 5 is recorded, as
-the lower index.
+the lower index, with the matrix's own read. A table flags a read one edge
+before the matrix does, so the two failing reads are consecutive operations,
+tap 2's one after the matrix's. Only M5 reads on consecutive operations, so a
+matrix failure at word a of M5 meets a tap 2 failure at word a + 1. Both FAIL
+bits set at that edge, and with no other memory failing the registers read:
+
+=================  ==========================================================
+register           value
+=================  ==========================================================
+MBIST_STATUS       0x0000_6001 while BUSY, and 0x0000_6002 once the test ends
+                   (DONE and FAIL bits 13 and 14, PASS low)
+MBIST_FAILURE      VALID, index 5, element 5, the background and word a of
+                   the matrix's read, and bits 31:17 low (0x0001_AA29 for
+                   word 41 of the checkerboard)
+=================  ==========================================================

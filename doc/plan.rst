@@ -672,7 +672,8 @@ Fault models
 ~~~~~~~~~~~~
 
 These faults define the test for the reference model and the testbench alike.
-A fault is injected in one memory, and cell (a, b) is bit b of word a.
+A fault is injected in one memory, or one fault in each of two memories, and
+cell (a, b) is bit b of word a.
 
 =================  ======================  ====================================
 name               parameters              behaviour
@@ -690,13 +691,23 @@ cf_word            a_aggr, a_victim, b     a rising transition of cell
 cf_bit             a, b                    a rising transition of cell (a, b)
                                            inverts cell (a, b + 1) of the same
                                            word, after the write
+cf_id              a_aggr, a_victim, b     a rising transition of cell
+                                           (a_aggr, b) clears cell
+                                           (a_victim, b)
 =================  ======================  ====================================
+
+Every fault of the first seven kinds is first read in M1 to M3. A cf_id whose
+victim lies above its aggressor, with both cells holding 1 in the checkerboard's
+M4 data, is first read in M5, the only element that reads on consecutive
+operations. The fault bench uses it only for pairs of memories whose flags meet
+at the record.
 
 The model applies a fault after every write. The testbench applies it by
 writing the array of the kit's SRAM model at the falling edge after every
 clock edge at which the memory may have been written. Both keep a shadow of
 the array as the fault logic last left it. The model computes the expected
-failure record (index, address, element and background) for any single fault.
+failure record (index, address, element and background) for any single fault
+and for a fault in each of two memories.
 
 Area
 ~~~~

@@ -20,6 +20,15 @@ FIELDS = [
 HEADER = [GENERATORS[2]] + FIELDS
 SEED = 1202
 
+# memories whose flags can meet at the record, matrix and tap 2's table at three taps
+PAIRS = {3: ((5, 6),)}
+PAIR_FIELDS = [
+    "// memory kind address partner bit memory kind address partner bit status failure record_edge",
+    "// kinds: " + ", ".join(f"{code} {kind}" for code, kind in enumerate(mm.CODES)),
+]
+PAIR_SEED = 1203
+PAIR_DRAWS = 64
+
 
 def header(taps):
     return [GENERATORS[taps]] + FIELDS
@@ -27,6 +36,10 @@ def header(taps):
 
 def cases_file(out):
     return Path(out) / "mbist" / "faults.txt"
+
+
+def pairs_file(out):
+    return Path(out) / "mbist" / "pairs.txt"
 
 
 def memory_faults(memory, rng):
@@ -74,6 +87,53 @@ def cases(seed=SEED, taps=None):
     return [fault for memory in range(count) for fault in memory_faults(memory, rng)]
 
 
+def coupling(memory, victim, rng):
+    aggressor = rng.choice([a for a in range(mm.DEPTHS[memory]) if a != victim])
+    return mm.Fault(memory, "cf_id", aggressor, rng.randrange(mm.WIDTHS[memory]), victim)
+
+
+# a coupling in the first memory, then one in the second whose flag reaches the record at the same edge
+def same_edge_pair(first, second, taps, rng):
+    while True:
+        lower = coupling(first, rng.randrange(mm.DEPTHS[first]), rng)
+        edge = mm.flag_edge(lower, taps)
+        if edge is None:
+            continue
+        index = edge - mm.flag_delay(second) - mm.FIRST_OPERATION_EDGE
+        if index >= len(mm.SEQUENCE):
+            continue
+        read = mm.SEQUENCE[index]
+        if read.write or read.address >= mm.DEPTHS[second]:
+            continue
+        for _ in range(PAIR_DRAWS):
+            upper = coupling(second, read.address, rng)
+            if mm.flag_edge(upper, taps) == edge:
+                return lower, upper
+
+
+def pair_cases(taps, seed=PAIR_SEED):
+    rng = random.Random(seed)
+    return [same_edge_pair(first, second, taps, rng) for first, second in PAIRS.get(taps, ())]
+
+
+def pair_line(faults, taps):
+    result = mm.pair(*faults, taps=taps)
+    edges = {mm.flag_edge(fault, taps) for fault in faults}
+    if edges != {result.record_edge}:
+        raise ValueError(f"{faults} flag at edges {sorted(edges)}")
+    fields = [field for fault in faults for field in (fault.memory, fault.code, fault.address, fault.partner, fault.bit)]
+    fields += [result.status, result.failure, result.record_edge]
+    return " ".join(str(field) for field in fields)
+
+
+def write_pairs(taps, out):
+    path = pairs_file(out)
+    lines = [pair_line(faults, taps) for faults in pair_cases(taps)]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join([GENERATORS[taps]] + PAIR_FIELDS + lines) + "\n")
+    return path, lines
+
+
 def write(taps, out):
     path = cases_file(out)
     lines = [case_line(fault, taps) for fault in cases(taps=taps)]
@@ -90,6 +150,9 @@ def main(argv=None):
     taps = mm.TAPS if args.taps is None else args.taps
     path, lines = write(taps, args.out)
     print(f"TAPS = {taps}: {len(lines)} faults in {path}")
+    if taps in PAIRS:
+        path, lines = write_pairs(taps, args.out)
+        print(f"TAPS = {taps}: {len(lines)} fault pair(s) in {path}")
 
 
 if __name__ == "__main__":

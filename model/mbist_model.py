@@ -50,6 +50,9 @@ FAIL_SHIFT = 8
 VALID = 1 << 16
 
 KINDS = ("sa0", "sa1", "tf_rise", "tf_fall", "af", "cf_word", "cf_bit")
+# every fault of KINDS is first read in M1 to M3, while the matrix's and a table's flags meet only for
+# consecutive reads, which M5 alone makes, so such a pair takes an idempotent coupling read first in M5
+CODES = KINDS + ("cf_id",)
 
 # STATUS capture flags, which an accepted START clears by release
 CAP_GOOD = 1 << 2
@@ -110,6 +113,9 @@ def pattern(background, address, data, width):
 
 # faults
 
+PARTNERED = ("af", "cf_word", "cf_id")
+
+
 @dataclass(frozen=True)
 class Fault:
     memory: int
@@ -121,14 +127,14 @@ class Fault:
     def __post_init__(self):
         if not 0 <= self.memory < len(DEPTHS):
             raise ValueError(f"no memory {self.memory}")
-        if self.kind not in KINDS:
+        if self.kind not in CODES:
             raise ValueError(f"unknown fault kind {self.kind}")
         depth = DEPTHS[self.memory]
         width = WIDTHS[self.memory]
         top_bit = width - 2 if self.kind == "cf_bit" else width - 1
         if not 0 <= self.address < depth:
             raise ValueError(f"address {self.address} outside memory {self.memory}")
-        if self.kind in ("af", "cf_word"):
+        if self.kind in PARTNERED:
             if not 0 <= self.partner < depth or self.partner == self.address:
                 raise ValueError(f"partner {self.partner} does not fit address {self.address}")
         if self.kind != "af" and not 0 <= self.bit <= top_bit:
@@ -136,10 +142,10 @@ class Fault:
 
     @property
     def code(self):
-        return KINDS.index(self.kind)
+        return CODES.index(self.kind)
 
     def watched(self):
-        if self.kind in ("af", "cf_word"):
+        if self.kind in PARTNERED:
             return (self.address, self.partner)
         return (self.address,)
 
@@ -168,6 +174,9 @@ class Fault:
         elif self.kind == "cf_bit":
             if words[a] & mask and not shadow[a] & mask:
                 words[a] ^= mask << 1
+        elif self.kind == "cf_id":
+            if words[a] & mask and not shadow[a] & mask:
+                words[self.partner] &= ~mask
 
 
 # the faults settle after every write, as the testbench settles them at the falling edge
@@ -304,3 +313,15 @@ def run(faults=(), contents=None, memories=None, stop_at_first=False, taps=None)
 # the other memories pass, so only the faulty one is simulated
 def single(fault, taps=None):
     return run([fault], memories=[fault.memory], stop_at_first=True, taps=taps)
+
+
+# one fault in each of two memories, each memory stopping at its own first failure
+def pair(first, second, taps=None):
+    if first.memory == second.memory:
+        raise ValueError(f"both faults are in memory {first.memory}")
+    return run([first, second], memories=sorted((first.memory, second.memory)), stop_at_first=True, taps=taps)
+
+
+# the edge at which the fault's first failing read raises the compare flag, or None if the test misses it
+def flag_edge(fault, taps=None):
+    return single(fault, taps).record_edge

@@ -150,6 +150,41 @@ def test_couplings_invert_after_write():
     assert memory.read(0) == 0x7FFF_FFFF_FFFF_FFFF
 
 
+def test_idempotent_coupling_clears_victim():
+    memory = mm.Memory(3, [mm.Fault(3, "cf_id", 1, 4, 2)], [0, 0, 0xFF] + [0] * 253)
+    memory.write(1, 0x10)
+    assert memory.read(2) == 0xEF
+    memory.write(2, 0xFF)
+    memory.write(1, 0x10)
+    assert memory.read(2) == 0xFF
+    memory.write(1, 0)
+    memory.write(1, 0x10)
+    assert memory.read(2) == 0xEF
+
+
+@pytest.mark.parametrize("fault, record", [
+    # bit 0 of word 3 rises in M2 and M4, and only M4 writes word 9 before word 3
+    (mm.Fault(0, "cf_id", 3, 0, 9), (0, 9, 5, 0)),
+    (mm.Fault(0, "cf_id", 9, 0, 3), (0, 3, 1, 0)),
+    (mm.Fault(0, "cf_id", 3, 1, 9), (0, 9, 4, 0)),
+    (mm.Fault(0, "cf_id", 3, 0, 8), (0, 8, 2, 0)),
+])
+def test_idempotent_coupling_caught(fault, record):
+    assert fault.code == 7
+    assert mm.single(fault).record == mm.Record(*record)
+
+
+def test_single_faults_miss_m5():
+    # the pairs need a fault read first in M5, which no kind of the single faults gives
+    for kind in mm.KINDS:
+        for address in range(64):
+            partners = [p for p in range(64) if p != address] if kind in mm.PARTNERED else [0]
+            for partner in partners:
+                for bit in (0, 1):
+                    record = mm.single(mm.Fault(5, kind, address, bit, partner)).record
+                    assert record.element < 5, (kind, address, partner, bit)
+
+
 def test_fault_limits():
     with pytest.raises(ValueError):
         mm.Fault(5, "sa0", 64, 0)
@@ -159,6 +194,10 @@ def test_fault_limits():
         mm.Fault(3, "cf_bit", 0, 63)
     with pytest.raises(ValueError):
         mm.Fault(1, "af", 4, 0, 4)
+    with pytest.raises(ValueError):
+        mm.Fault(5, "cf_id", 4, 0, 64)
+    with pytest.raises(ValueError):
+        mm.Fault(5, "cf_state", 4, 0, 9)
 
 
 def test_uncaught_fault_passes():

@@ -246,3 +246,49 @@ def test_mbist_cases_current():
     own = [fault for fault in faults if fault.memory == 6]
     assert {fault.kind for fault in own} == set(mm.KINDS)
     assert {0, 255} <= {fault.address for fault in own}
+
+
+# matrix and tap 2's table on the same edge
+
+@pytest.fixture(scope="module")
+def same_edge():
+    matrix, table = gen_mbist.pair_cases(TAPS)[0]
+    return matrix, table, [mm.single(fault, taps=TAPS) for fault in (matrix, table)]
+
+
+def test_same_edge_pair_coincides(same_edge):
+    matrix, table, alone = same_edge
+    assert (matrix.memory, table.memory) == (5, 6)
+    assert alone[0].record_edge == alone[1].record_edge == 4657
+    # tap 2's read is the operation after the matrix's, both in M5 of the checkerboard
+    first = [result.failures[fault.memory][0] for fault, result in zip((matrix, table), alone)]
+    assert first[1].index == first[0].index + 1
+    assert [(op.element, op.background, op.write) for op in first] == [(5, 0, False)] * 2
+    assert (first[0].address, first[1].address) == (41, 42)
+
+
+def test_same_edge_pair_records_the_matrix(same_edge):
+    matrix, table, alone = same_edge
+    result = mm.pair(matrix, table, taps=TAPS)
+    assert result.fail == 1 << 5 | 1 << 6
+    assert result.status == mm.DONE | 1 << 13 | 1 << 14 == 0x0000_6002
+    assert result.record == alone[0].record == mm.Record(5, 41, 5, 0)
+    assert result.failure == alone[0].failure == 0x0001_AA29
+    assert result.record_edge == alone[0].record_edge
+    assert mm.pair(table, matrix, taps=TAPS).failure == result.failure
+    # tap 2's fault alone is recorded at its own read, the word after the matrix's
+    assert alone[1].failure == 0x0001_CA2A
+
+
+def test_pair_needs_two_memories():
+    with pytest.raises(ValueError):
+        mm.pair(mm.Fault(5, "sa0", 0, 0), mm.Fault(5, "sa1", 1, 0), taps=TAPS)
+    with pytest.raises(ValueError):
+        mm.pair(mm.Fault(5, "sa0", 0, 0), mm.Fault(6, "sa1", 1, 0), taps=2)
+
+
+def test_pair_cases_current(tmp_path):
+    path, lines = gen_mbist.write_pairs(TAPS, tmp_path)
+    assert path.read_bytes() == gen_mbist.pairs_file(CASES).read_bytes()
+    assert len(lines) == 1
+    assert gen_mbist.pair_cases(2) == []

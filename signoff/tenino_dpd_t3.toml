@@ -86,7 +86,7 @@ reason = "registers are word-aligned and at most 24 bits wide, and every access 
 top = "tenino_dpd_mbist_tb"
 defines = { DPD_TOP = "tenino_dpd_t3" }
 files = ["build/t3/tb/dpd_tb_pkg.sv", "build/t3/tb/tenino_dpd_mbist_tb.sv"]
-plusargs = ["+memory=0", "+memory=1", "+memory=2", "+memory=3", "+memory=4", "+memory=5", "+memory=6"]
+plusargs = ["+memory=0", "+memory=1", "+memory=2", "+memory=3", "+memory=4", "+memory=5", "+memory=6", "+memory=5 +pair=6"]
 
 [[goal]]
 figure = "bench_mbist_cycles"
