@@ -5,6 +5,8 @@ T3_SIM_THREADS = 4
 T3_SIM = $(MODEL_SIM) --threads $(T3_SIM_THREADS)
 T3_FAULT_BENCH = $(T3_DIR)/tb/dpd_tb_pkg.sv $(T3_DIR)/tb/tenino_dpd_mbist_tb.sv
 T3_MEMORIES = 0 1 2 3 4 5 6
+# memory pairs whose flags can reach the failure record at the same edge, as first:second
+T3_PAIRS = 5:6
 
 # a field of the derivative's bench, a list one item a line
 t3_bench = python3 -c 'import json, sys; value = json.load(open("t3/design.json"))["bench"].get(sys.argv[1]) or []; \
@@ -45,11 +47,31 @@ t3-bench: $(T3_SOURCES)
 t3-bench-release-2.0: $(T3_SOURCES) $(GATED_SOURCES)
 	$(call t3_bench_runs,$(GATED_RTL_FILES),,$(T3_SIM_LOGS)/release_2.0,t3-bench-release-2.0)
 
+# the fault bench with a fault in each memory of every pair, on the design in $(1), logs under $(2), reported as $(3)
+define t3_pair_runs
+	@mkdir -p $(2)
+	@failures=0; \
+	for pair in $(T3_PAIRS); do \
+		first=$${pair%%:*}; second=$${pair#*:}; log=$(2)/memory_$${first}_pair_$${second}.log; \
+		$(MODEL_SIM) --top tenino_dpd_mbist_tb $(T3_FAULT_BENCH) $(1) +memory=$$first +pair=$$second +period_ns=8.695 \
+			> $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && $(call bench_passed,$$log); then \
+			echo "pass $(3): memories $$first and $$second, $$(grep -c ' and memory ' $$log) self-tests"; \
+		else \
+			echo "FAIL $(3): memories $$first and $$second, the simulator gave $$status: $$(tail -n 1 $$log)"; \
+			failures=$$((failures + 1)); \
+		fi; \
+	done; \
+	test $$failures -eq 0 && echo "PASS $(3): $(words $(T3_PAIRS)) pairs"
+endef
+
 t3-faults: MBIST_FAULT_BENCH = $(T3_FAULT_BENCH)
 t3-faults: MBIST_MEMORIES = $(T3_MEMORIES)
 t3-faults: MODEL_SIM += --threads $(T3_SIM_THREADS) $(T3_DEFINES)
 t3-faults: $(T3_SOURCES)
 	$(call fault_runs,$(T3_RTL_FILES),$(T3_SIM_LOGS)/faults,t3-faults)
+	$(call t3_pair_runs,$(T3_RTL_FILES),$(T3_SIM_LOGS)/faults,t3-faults)
 
 # each patch breaks a copy of the derivative's rtl where only the fault bench can see it, and every memory's run must then fail
 t3-faults-cases: $(T3_SOURCES)

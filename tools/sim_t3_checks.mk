@@ -40,3 +40,5 @@ t3-faults-netlist: MODEL_SIM += --threads $(T3_SIM_THREADS) $(T3_DEFINES)
 t3-faults-netlist: $(T3_SOURCES) $(T3_NETLIST) $(T3_LAYOUT)/5_final.v
 	$(call fault_runs,$(T3_DIR)/rtl/tenino_dpd_pkg.sv $(T3_NETLIST),$(T3_SIM_LOGS)/faults/synth,t3-faults-netlist synth)
 	$(call fault_runs,$(T3_DIR)/rtl/tenino_dpd_pkg.sv $(T3_LAYOUT)/5_final.v,$(T3_SIM_LOGS)/faults/final,t3-faults-netlist final)
+	$(call t3_pair_runs,$(T3_DIR)/rtl/tenino_dpd_pkg.sv $(T3_NETLIST),$(T3_SIM_LOGS)/faults/synth,t3-faults-netlist synth)
+	$(call t3_pair_runs,$(T3_DIR)/rtl/tenino_dpd_pkg.sv $(T3_LAYOUT)/5_final.v,$(T3_SIM_LOGS)/faults/final,t3-faults-netlist final)
