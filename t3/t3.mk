@@ -29,7 +29,8 @@ T3_LAYOUT := $(T3_DIR)/layout
 T3_SDC := $(GATED_SDC)
 T3_ENV = BUILD_DIR=$(T3_LAYOUT) RTL_FILES="$(T3_RTL_FILES)" SDC_FILE=$(T3_SDC) TOP=tenino_dpd_t3 \
 	SYNTH_KEEP="u_rst_core.rst_out_n u_rst_apb.rst_out_n" FLOORPLAN_SCRIPT=flow/t3/floorplan.tcl \
-	SLICES_SCRIPT=flow/t3/slices.tcl CTS_SCRIPT=flow/gated/cts.tcl CTS_ROOT_CELL=built
+	SLICES_SCRIPT=flow/t3/slices.tcl CTS_SCRIPT=flow/gated/cts.tcl CTS_ROOT_CELL=built \
+	CTS_HOLD_GATES=1
 T3_NETLIST := $(T3_LAYOUT)/synth/tenino_dpd_t3.v
 T3_FINAL := $(T3_LAYOUT)/5_final.odb $(T3_LAYOUT)/5_final.def $(T3_LAYOUT)/5_final.v $(T3_LAYOUT)/5_final.gds
 T3_AS_BUILT := $(foreach file,$(T3_FINAL) $(T3_LAYOUT)/scan_chains.txt,-o $(file))

@@ -126,11 +126,26 @@ foreach inst [$block getInsts] {
   $bist_pin disconnect
 }
 
+# gates held beside their banks while the tree is built, where CTS_HOLD_GATES is set
+# the tree builder otherwise moves a gate up to 390 um off its bank, towards the tree (record 031)
+set held_gates {}
+if {[info exists ::env(CTS_HOLD_GATES)] && $::env(CTS_HOLD_GATES)} {
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+      lappend held_gates $inst
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # trees
 # leaves of six leave room for a macro's two clock pins under the kit's fanout limit of eight
 # the tree builder fills every leaf to the clustering size, so a larger one leaves no leaf with room
 source tools/hooks/gated_cts.tcl
 clock_tree_synthesis -sink_clustering_size $macro_room {*}$tree_options
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # buffered leaves under every gate
 # the tree builder leaves a gated clock of a few registers without a tree, so such a gate gets leaf buffers here

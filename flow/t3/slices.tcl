@@ -107,6 +107,15 @@ foreach inst [stage_registers {u_apb.state* u_apb.pready* u_apb.pslverr* u_apb.b
   fix_near $inst $ready_x [expr {$core_bottom + $row_height}] $row_height
 }
 
+# the self-test's enable register beside the rest of its bank, between the tables of taps 1 and 2
+# it drives A_BIST_EN of all seven macros, and placement otherwise draws it 1.5 mm west to their centre, where the branch
+# of its clock gate u_cg_mbist reached it last of all clk_core's registers
+set bist_on [stage_registers {u_mbist.bist_on*}]
+if {[llength $bist_on] != 1} {
+  fail "[llength $bist_on] self-test enable registers found, one expected"
+}
+fix_near $bist_on [expr {([lindex $table_right 1] + [lindex $table_left 2]) / 2.0}] $band_bottom $row_height
+
 # capture read registers under their buffer's data pins
 # the sram's read path is the longest into a register, and the fit engine reads these words, so fixing them at the north row also draws the fit's logic towards the buffers it reads
 foreach buffer {drv fwd rfl} {
