@@ -37,6 +37,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 029    (8)      placement   +0.130    0         n/a        8 (2)          n/a    799,169
 030    (8)      sign-off    +0.259    0         +0.060     19 tracks      0      869,780
 031    9c5ffeb  sign-off    +0.269    0         +0.065     7 tracks       0      874,133
+033    ff9c68c  release     +0.269    0         +0.065     7 tracks       0      874,133
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -136,3 +137,8 @@ Records:
   release's DEF byte for byte, SIGNOFF PASS for all four outside a release)
   and make t3-signoff from a clean clone of e09b56b (the derivative's DEF of
   record 031, SIGNOFF PASS, its clock stage checks failing)
+* 033-t3-release-check.rst: the sign-off at a release on record 031's layout:
+  SIGNOFF PASS, mutants 26 of 30 by the design's bench alone, bench 24.3 s
+* 034-t3-clock-gates.rst: the tree builder moves clock gates; gates held while
+  the tree is built and bist_on fixed beside its bank, insertion 1.531 to
+  1.980 ns and every gate at its bank
