@@ -565,16 +565,62 @@ supply straps, its routing and its fill.
 Three-tap derivative
 --------------------
 
-tenino_dpd_t3 is the three-tap derivative for another chip, whose slot its own
-outline sets: 3,356.64 x 839.16 um, with tenino_dpd's edge assignment and pin
-order, and the pins spread over the longer edges (``doc/plan.rst``, section
-Three-tap derivative). It has every port, clock, reset, scan chain and supply
-pin of tenino_dpd, and the registers that depend on TAPS are listed in the
-interface specification. ``make handoff`` writes its views to
-build/t3/layout/handoff with the file names above, tenino_dpd replaced by
-tenino_dpd_t3, which is also the name of the cell in the GDS, the LEF macro and
-the Liberty cell, so that both blocks can stand in one library. Its clock
-arrives at its registers 1.66 to 2.16 ns after clk_core's pin at the slow
-corner (run record 031), later than tenino_dpd's, and the chip's clock must be
-balanced to that. The derivative is not released, and its views are those of
-its RTL freeze, for floorplanning the chip.
+tenino_dpd_t3 is the three-tap derivative for another chip. It has every port,
+clock, reset, scan chain and supply pin of tenino_dpd, with the same edge
+assignment and pin order, and the registers that depend on TAPS are listed in
+the interface specification. ``make handoff`` writes its views to
+build/t3/layout/handoff with the file names of section Views, tenino_dpd
+replaced by tenino_dpd_t3. That is also the name of the cell in the GDS, the
+LEF macro and the Liberty cell, so that both blocks can stand in one library.
+The figures below come from the layout of run record 034 (commit ba29e46).
+
+Outline, pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 3,356.64 x 839.16 um (2,816,758 um2), with its long edges north
+and south, and the chip's slot must take it. The core-size rule of the
+specification sets it. Signals use Metal1 to Metal5, and the LEF closes every
+layer up to TopMetal1 over the whole die, so the chip routes across the block
+on TopMetal2 alone. The pins stand as in tenino_dpd's table (section Outline and
+pins), spread over the longer edges. clk_core enters the south edge at
+2,894.40 um, in the clock channel east of tap 2's table, and pclk at
+3,176.16 um. The supply straps are TopMetal1 stripes 2.2 um wide over the whole
+block, 45 for VDD and 44 for VSS, which the chip's TopMetal2 straps cross and
+join by vias as for tenino_dpd (section Supply feed). The table below is
+generated from the derivative's LEF by ``make t3-pin-table``.
+
+.. include:: pins_t3.rst
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree starts at each clock pin, as in tenino_dpd. Because clk_core
+enters 2.9 mm from the west end, its insertion delay is longer. The figures
+come from the hand-off latency reports, with the 5% derates and without a
+driving cell on the clock pin. The range covers every register and SRAM clock
+pin, and the mean covers the port registers, from which the budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion delay, slow corner
+     - insertion delay, fast corner
+   * - clk_core
+     - 1.78 ns (1.53 to 1.98)
+     - 0.78 ns (0.67 to 0.88)
+   * - pclk
+     - 0.86 ns (0.71 to 0.92)
+     - 0.36 ns (0.30 to 0.39)
+
+The port budgets, the modes, the reset timing and the drivers and loads that
+the sign-off assumes are tenino_dpd's (section Clocks and port timing), since
+the derivative is built from the same constraints. The Liberty views include
+the insertion delay in their arcs, so the chip's tree should bring clk_core to
+the block's pin earlier than to the chip's registers on the drive interfaces, by
+about 1.8 ns at the slow corner. The port registers stand within 2% of the
+period of the clock's mean arrival. Read back against the kit's Liberty on the
+timing netlist, the func views have +0.15 ns of setup and +0.23 ns of hold, and
+the shift views +3.80 ns and +0.23 ns.
+
+The derivative is not yet released. Its views are those of run record 034.

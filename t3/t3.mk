@@ -133,3 +133,8 @@ t3-signoff: t3-final
 ifeq ($(BUILD_DIR),build/tenino_dpd)
 handoff: t3-handoff
 endif
+
+# pin table of the derivative's abstract
+.PHONY: t3-pin-table
+t3-pin-table: t3-handoff
+	python3 flow/scripts/pin_table.py --target t3-pin-table $(T3_LAYOUT)/handoff/tenino_dpd_t3.lef doc/pins_t3.rst
