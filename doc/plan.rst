@@ -1749,8 +1749,14 @@ Clock tree
 
 The clock stage is release 2.0's: leaves of at most six sinks, both clock pins
 of each macro on one leaf with room, each gate moved beside its bank before the
-tree, and a skew bound of 150 ps. The root buffer is the one that the tree
-builder chooses, since the derivative has no earlier release's window to meet.
+tree, and a skew bound of 150 ps. Each gate is also held there while the tree
+is built, because the tree builder otherwise moves gates towards its tree, up
+to 390 um off their banks. The root buffer is the one that the tree builder
+chooses, since the derivative has no earlier release's window to meet. The
+self-test's enable register bist_on, which drives A_BIST_EN of all seven
+macros, is fixed beside the rest of its bank between the tables of taps 1 and
+2. Left to placement, it stands at the macros' centre 1.5 mm away, and its
+gate's branch then becomes the deepest of the tree and sets every arrival.
 From clk_core's pin, the farthest sink lies 2.88 mm along the core against
 1.51 mm in release 2.0, so the tree's latest arrival is allowed release 2.0's
 1.49 ns plus 0.5 ns a millimetre for the 1.37 mm more, rounded down to 2.10 ns.

@@ -42,7 +42,7 @@ survivor    change                                                     seen befo
 ==========  =========================================================  ==========================
 
 The first three are release 2.0's listed survivors, which no port test can
-reach. Survivor 34 is drawn only at three taps and is read in record 035.
+reach. Survivor 34 is drawn only at three taps and is read in record 036.
 The count passes with one mutant to spare.
 
 The bench's 24.3 s is the sign-off command's own figure for the twelve runs.

@@ -87,4 +87,4 @@ Every project check of the clock stage and the routed layout passed::
   PASS scan-shift: chains of 809, 809, 809, 809, 809, 809, 809 and 82 flops shift in their listed order
 
 The same layout came out of the trial at four threads and of this run at
-eight, byte for byte. The whole sign-off of this layout is record 036.
+eight, byte for byte. The whole sign-off of this layout at a release is record 037.

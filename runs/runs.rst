@@ -142,3 +142,5 @@ Records:
 * 034-t3-clock-gates.rst: the tree builder moves clock gates; gates held while
   the tree is built and bist_on fixed beside its bank, insertion 1.531 to
   1.980 ns and every gate at its bank
+* 035-t3-bench-time.rst: where the design bench's time goes at three taps,
+  and seven long waits as event controls: 20.6 s beside a sign-off run
