@@ -117,7 +117,7 @@ signoff/tenino_dpd_t3.sources-sparse.toml: $(T3_LAYOUT)/5_final.def flow/scripts
 # a failing own check is reported and the rest still run, sign-off included, and the target fails at the end
 T3_OWN_CHECKS := t3-picture t3-routed-checks t3-checks t3-layout-checks t3-handoff t3-equiv-final t3-proof t3-proof-cases t3-reset-x \
 	t3-reset-x-cases t3-reset-x-netlist t3-bench-release-2.0 t3-faults t3-faults-cases t3-faults-netlist t3-enable-mutants \
-	t3-enable-mutants-cases
+	t3-enable-mutants-cases t3-survivor-proof
 
 .PHONY: t3-signoff
 t3-signoff: t3-final
@@ -138,3 +138,9 @@ endif
 .PHONY: t3-pin-table
 t3-pin-table: t3-handoff
 	python3 flow/scripts/pin_table.py --target t3-pin-table $(T3_LAYOUT)/handoff/tenino_dpd_t3.lef doc/pins_t3.rst
+
+# survivor 34 of the mutants at a release: lemmas that its stuck valid bit changes no output of the fit engine with
+# scan_en low (record 036)
+.PHONY: t3-survivor-proof
+t3-survivor-proof: $(T3_SOURCES)
+	t3/mutants/survivor34/prove.sh $(T3_DIR)/rtl $(T3_DIR)/mutants/survivor34
