@@ -144,3 +144,5 @@ Records:
   1.980 ns and every gate at its bank
 * 035-t3-bench-time.rst: where the design bench's time goes at three taps,
   and seven long waits as event controls: 20.6 s beside a sign-off run
+* 036-t3-survivor-34.rst: survivor 34 of the mutants at a release, which no
+  bench test can reach, and its proof (make t3-survivor-proof)
