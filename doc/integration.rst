@@ -572,7 +572,8 @@ the interface specification. ``make handoff`` writes its views to
 build/t3/layout/handoff with the file names of section Views, tenino_dpd
 replaced by tenino_dpd_t3. That is also the name of the cell in the GDS, the
 LEF macro and the Liberty cell, so that both blocks can stand in one library.
-The figures below come from the layout of run record 034 (commit ba29e46).
+The derivative is released from commit 85d5104 (run record 037), and the
+figures below come from that release run's layout and views.
 
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,5 +623,3 @@ about 1.8 ns at the slow corner. The port registers stand within 2% of the
 period of the clock's mean arrival. Read back against the kit's Liberty on the
 timing netlist, the func views have +0.15 ns of setup and +0.23 ns of hold, and
 the shift views +3.80 ns and +0.23 ns.
-
-The derivative is not yet released. Its views are those of run record 034.

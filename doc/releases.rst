@@ -21,6 +21,15 @@ release  commit   release run  state
 1.0      b233d4a  009          signed off (records 009, 011)
 =======  =======  ===========  ==============================================================
 
+The three-tap derivative tenino_dpd_t3, a block of its own for another chip,
+was released from commit 85d5104 (record 037) and signed off at a release. Its
+targets and results are in ``README.md`` (section Three-tap derivative), and its
+outline, pins and clock arrival in ``doc/integration.rst``. It is built from
+release 2.0's assembled sources with ``t3/rtl.patch`` and ``t3/tb.patch`` in
+``build/t3/``, and ``make t3-signoff`` runs its layout, every project check of
+release 2.0 on it with their failing cases, the proof for its mutant 34 and
+``signoff/tenino_dpd_t3.toml``.
+
 Release 2.0
 -----------
 

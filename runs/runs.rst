@@ -38,6 +38,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 030    (8)      sign-off    +0.259    0         +0.060     19 tracks      0      869,780
 031    9c5ffeb  sign-off    +0.269    0         +0.065     7 tracks       0      874,133
 033    ff9c68c  release     +0.269    0         +0.065     7 tracks       0      874,133
+037    85d5104  release     +0.250    0         +0.056     53 tracks      0      857,005
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -48,7 +49,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 (6) The first form of the gated RTL, not committed (record 021).
 (7) The derivative tenino_dpd_t3 at TAPS = 3 (records 028 to 031); synthesis's estimate met 8.695 ns with 0.05 ns to spare.
 (8) 9c5ffeb's RTL and scripts, with the derivative's bit slices and clock root as they stood before record 030's findings.
-Records 020, 022, 025 and 026 decided a measurement, clock-tree trials, the bench and the equivalence, and have no row of their own. The global-route figure of 023, 024 and 027 was read from the rebuilt layout's route log, the same DEF.
+Records 020, 022, 025, 026, 034, 035 and 036 decided a measurement, clock-tree trials, the bench, the equivalence and a mutant, and have no row of their own (the layout of 034 is the one that 037 signed off). The global-route figure of 023, 024 and 027 was read from the rebuilt layout's route log, the same DEF.
 
 Records:
 
@@ -146,3 +147,6 @@ Records:
   and seven long waits as event controls: 20.6 s beside a sign-off run
 * 036-t3-survivor-34.rst: survivor 34 of the mutants at a release, which no
   bench test can reach, and its proof (make t3-survivor-proof)
+* 037-t3-release.rst: make signoff --release from a clean checkout of
+  85d5104: releases 1.1, 1.3 and 2.0 and tenino_dpd_t3 pass, 1.2 fails only its
+  listed mutants row; every DEF as before; the derivative is released

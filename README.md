@@ -60,11 +60,11 @@ empty build folder, 1 hour 29 minutes) gave SIGNOFF PASS for tenino_dpd-gated
 byte as in record 024. Release 1.2 (commit 8deb842) is still not signed off at
 a release, because tenino_dpd-mbist failed mutants (25 of 30) with 30 checks
 passed (`doc/releases.rst`, section Release 1.2), so a release run of `make signoff` ends with
-an error after running all four configurations. A clean build of 4f59276
-(record 032) rebuilt every release's DEF byte for byte and gave SIGNOFF PASS
-for all four outside a release, and `make signoff` now goes on to the
-derivative, whose clock stage checks fail, so it ends with an error. tenino_dpd is one flat block,
-so flat timing across a hierarchy has nothing to judge.
+an error after running all four configurations. The release run of record 037 (a clean checkout of 85d5104,
+1 hour 59 minutes) rebuilt every release's DEF byte for byte, gave the same
+verdicts for releases 1.1 to 2.0, and went on to the derivative tenino_dpd_t3,
+which passed with every project check (section Three-tap derivative). tenino_dpd
+is one flat block, so flat timing across a hierarchy has nothing to judge.
 
 | release | open item | record |
 | --- | --- | --- |
@@ -89,38 +89,56 @@ so flat timing across a hierarchy has nothing to judge.
 
 tenino_dpd_t3 is release 2.0's design at TAPS = 3 for another chip: a third
 gain table on its own macro (seven in all), a klystron with two samples of
-memory, and an outline of its own from the core-size rule
-(`doc/plan.rst`, section Three-tap derivative). Its RTL is frozen
-(`t3/rtl.patch`, commit 9c5ffeb), and it has passed a first full pass and a
-second one. It is not released: closure and the release come once its outline
-joins the locked limits. Figures from record 031 (commit 9c5ffeb,
-`make t3-signoff SIGNOFF_ARGS=--record`), which a clean clone of e09b56b
-rebuilt byte for byte with SIGNOFF PASS, 30 checks (record 032).
+memory, and an outline of its own from the core-size rule, now a locked goal
+(`doc/plan.rst`, section Three-tap derivative). Its RTL is release 2.0's with
+`t3/rtl.patch` (frozen at 9c5ffeb), and its views are written under the cell
+name tenino_dpd_t3 (`doc/integration.rst`, section Three-tap derivative).
+It is released and signed off at a release: the figures below come from the
+release run of record 037 (`make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of commit 85d5104), whose final DEF (29f394c) is record 034's layout.
+
+![layout of tenino_dpd_t3](runs/037-layout.png)
 
 | target | required | measured (tenino_dpd_t3) | status |
 | --- | --- | --- | --- |
-| sign-off, whole, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
-| clk_core at the slow corner | 8.695 ns | setup +0.269 ns, hold +0.065 ns | met |
-| fit and refill | <= 225,000 cycles | 182,951 cycles; latency 9; self-test 10,248 | met |
-| die from the core-size rule | 4:1 at 53% | 3,356.64 x 839.16 um (2,816,758 um2), to be locked as the goal | set |
-| utilization by the project's script | <= 53% | 53.0% | met, at the bar |
-| logic cells | plan 44,100 (first figure 48,000) | 44,123 | met |
-| clk_core insertion | 0.50 to 2.10 ns | 1.660 to 2.157 ns | open |
-| gates beside their banks | <= 100 um or the bank's spread | u_cg_mbist 386.9 um | open |
-| final netlist against the RTL | by the chain of release 2.0 | both proofs EQUIVALENT; the committed bad case is refused | met |
-| gating proof, enable mutants | every bank; each caught | 114 banks; 267 of 275, 8 listed equivalents | met |
+| sign-off at a release, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
+| die (locked goal) | <= 2,817,000 um2 | 3,356.64 x 839.16 um, 2,816,758 um2 | met |
+| cells | plan 44,100 logic cells | 44,123 logic cells, 45,403 from synthesis, 56,972 placed | met |
+| clk_core, slow corner | 8.695 ns | setup +0.250 ns, hold +0.056 ns (fast corner) | met |
+| fit and refill | <= 225,000 cycles | 182,951 cycles | met |
+| latency, self-test | 9 cycles; <= 10,500 cycles | 9 cycles; 10,248 cycles | met |
+| utilization by the project's script | <= 53% | 52.4% | met |
+| clk_core insertion, slow corner | 0.50 to 2.10 ns | 1.531 to 1.980 ns | met |
+| clock gates beside their banks | <= 100 um or the bank's spread | 118 gates, each within its limit | met |
+| bit slices | every drive-path register on its site | 1,904 registers, worst 0.00 um | met |
+| static drop, straps every 50 um | <= 3% | 0.06% (VDD 0.71 mV, VSS 0.74 mV) | met |
+| mutants, design's bench alone | >= 85% | 26 of 30 (86.7%); control 20 of 20 | met |
+| hand-off read-back, kit's Liberty | >= +0.10 ns | func setup +0.15 ns, hold +0.23 ns | met |
+| power at the workload (estimate) | none | 27.6 mW | |
 
-Listed weaknesses (records 028 to 031): the twelve bench runs took 38 to 39 s
-of simulation against sign-off's 40 s when timed; the routed utilization stands
-at the bar (53.0%); no test makes the matrix and tap 2's table fail on the same
-edge, where the record keeps index 5; the rtl check leaves 716 of 18,897 compare
-points to random cycles; and the equivalence chain left a changed cell between two
-registers undecided (exit 2, which fails the check), so its committed bad case
-is a cell in front of a macro's pins.
+Every project check of release 2.0 passes on it, with their failing cases:
+port clocks, reset trees, spares, scan shift through eight chains, macro
+clocks, the placed and final netlists' equivalence, the gating proof (114
+banks), the four-state reset checks, release 2.0's RTL under the derivative's
+bench, the fault bench on seven memories and the same-edge pair on the RTL and
+both netlists, the gate-enable mutants (267 of 275, 8 listed equivalents) and
+the proof for survivor 34.
 
-The other project checks of release 2.0 pass on it (record 031). `make
-signoff` builds it after the four releases, and `make handoff` writes its views
-to `build/t3/layout/handoff/` under the cell name tenino_dpd_t3.
+Open and listed (records 028 to 037):
+
+* Mutants at a release pass with one to spare. Survivor 34 changes no port
+  with scan_en low by a proof whose lemmas are joined by reasoning (record
+  036); the other three are release 2.0's.
+* The bench took 20.6 s of its 40 s beside a sign-off run (record 035) and
+  27.7 s in the release run, and record 031 once measured 38 to 39 s on a
+  loaded machine.
+* The same-edge self-test case is one pair of faults, of a kind (cf_id) added
+  for it.
+* Sign-off's rtl check leaves 716 of 18,897 compare points to random cycles.
+* The equivalence chain left a changed cell between registers undecided (exit
+  2, a failure), so its committed bad case is a cell in front of a macro's pins.
+* The insertion window was not derived again, and arrivals stand 0.12 ns inside
+  it.
 
 ## Building and testing
 
@@ -135,7 +153,7 @@ equivalence tools that `tools/README.rst` lists with their versions.
 | `make ci` | the test command, which CI calls |
 | `make signoff` | every release from a clean checkout to GDS, through the routed repair stage (eco), which also places the spare cells, with sign-off and the project's layout checks |
 | `SIGNOFF_ARGS=--release`, `SIGNOFF_ARGS=--record` | judge the release bars, or renew `runs/signoff.csv` |
-| `make handoff`, `make handoff-cases`, `make pin-table` | the views for the chip's top level (`doc/integration.rst`), their checks failing on broken copies, and `doc/pins.rst` from the abstract |
+| `make handoff`, `make handoff-cases`, `make pin-table`, `make t3-pin-table` | the views for the chip's top level (`doc/integration.rst`), their checks failing on broken copies, and `doc/pins.rst` and `doc/pins_t3.rst` from the abstracts |
 | `make pictures` | the full-width layout and the congestion map |
 | `make ir-sparse`, `make power-peak`, `make liberty-arcs` | the static drop with the chip's straps every 150 um, the vectorless power for the grid, and the worst read-back paths on the kit's standard-cell Liberty and on sign-off's copy |
 
@@ -148,8 +166,8 @@ derivative came (coverage and mutants, the four-state reset checks, the fault
 benches, release 1.1's and 2.0's placed-netlist equivalence and floorplan and
 scan checks, and the gating proof) runs in `make signoff`, where the whole
 sign-off of each release stands in for its early one. CI passed in
-10 minutes 13 seconds at four threads in a clean clone of 4a924c3 with an
-empty HOME (14 minutes 1 second for ffb796b, beside a sign-off run). A configuration is signed off only when `signoff` gives SIGNOFF PASS for
+10 minutes 9 seconds at four threads in a clean clone of 6dc9ba0 with an empty
+HOME, beside the release run of record 037. A configuration is signed off only when `signoff` gives SIGNOFF PASS for
 it.
 
 ## Documents
@@ -157,7 +175,7 @@ it.
 * `doc/plan.rst`: the specification, with formats, pipeline, fit, floorplan, budgets and power grid
 * `doc/interface.rst`: ports, registers, commands, conflicts and resets
 * `doc/integration.rst`: notes for the chip's top level
-* `doc/pins.rst`: the pin table, generated from the abstract
+* `doc/pins.rst`, `doc/pins_t3.rst`: the pin tables of tenino_dpd and tenino_dpd_t3, generated from their abstracts
 * `doc/design_review.rst`: the review cases and the runs that cover them
 * `doc/releases.rst`: releases 1.0 to 2.0, their changes, targets and rebuilds, and the open items in full
 * `runs/runs.rst`: the table of runs, beside a record of each run that decided something
