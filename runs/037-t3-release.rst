@@ -85,3 +85,8 @@ reports give clk_core 1.784 ns mean (1.531 to 1.980) at the slow corner and
 0.776 ns (0.671 to 0.882) at the fast one.
 
 Not run here: the kit's density rules (no metal fill), as for every release.
+
+After the release run, ``signoff run signoff/tenino_dpd_t3.toml --record`` on
+the same DEF in the working build (a release run refuses ``--record``) renewed
+the derivative's row in ``runs/signoff.csv``, which had held record 031's
+figures: SIGNOFF PASS, 29 checks, with record not applicable.

@@ -68,17 +68,17 @@ tenino_dpd-mbist,wire_length_um,3.39492e+06
 tenino_dpd_t3,bench_fit_cycles,182951
 tenino_dpd_t3,bench_latency_cycles,9
 tenino_dpd_t3,bench_mbist_cycles,10248
-tenino_dpd_t3,cell_area_um2,874133
+tenino_dpd_t3,cell_area_um2,857005
 tenino_dpd_t3,core_area_um2,2.72417e+06
 tenino_dpd_t3,die_area_um2,2.81676e+06
 tenino_dpd_t3,excepted_endpoints,11906
 tenino_dpd_t3,exceptions,22
-tenino_dpd_t3,hold_slack_ns,0.065442
+tenino_dpd_t3,hold_slack_ns,0.05627
 tenino_dpd_t3,max_delays_ns,76.085
 tenino_dpd_t3,multicycles,0
 tenino_dpd_t3,period_ns,8.695
-tenino_dpd_t3,power_mw,27.9115
-tenino_dpd_t3,setup_slack_ns,0.269081
+tenino_dpd_t3,power_mw,27.6177
+tenino_dpd_t3,setup_slack_ns,0.249562
 tenino_dpd_t3,synth_cells,45403
 tenino_dpd_t3,timed_endpoints,36439
-tenino_dpd_t3,wire_length_um,4.17694e+06
+tenino_dpd_t3,wire_length_um,4.17802e+06
