@@ -429,10 +429,10 @@ Three-tap derivative
 --------------------
 
 The plan for tenino_dpd_t3, release 2.0's design at TAPS = 3 with seven macros
-in an outline of its own, was reviewed before any work on it. The reviewer
-confirmed 705 cycles an update at K = 9, a refill of 3,084 cycles, the
-self-test's 10,248 cycles, 45 matrix words and 255 updates, and that both macro
-rows fit the estimated core.
+in an outline of its own, was reviewed before any work on it. The review
+recomputed 705 cycles an update at K = 9, a refill of 3,084 cycles, the
+self-test's 10,248 cycles, 45 matrix words and 255 updates, and found that both
+macro rows fit the estimated core.
 
 .. list-table::
    :header-rows: 1

@@ -1078,9 +1078,10 @@ registers at the drive-in, drive-out and feedback ports stand within 0.073 ns
 of the clock's mean arrival (run 010), against the 0.17 ns (2% of the period)
 that sign-off allows.
 
-A trunk built by hand along the band was tried first, in the same unrecorded
-trials. The tree builder did not balance the branches below it, and the
-registers' arrivals spread over 0.73 to 0.89 ns, so the trunk was dropped.
+A trunk of its own, placed along the band ahead of the tree builder, was tried
+first, in the same unrecorded trials. The tree builder did not balance the
+branches below it, and the registers' arrivals spread over 0.73 to 0.89 ns, so
+the trunk was dropped.
 
 After the tree, the constraints are read again, so that the port budgets count
 from the built tree, and setup and hold are repaired. Hold into the SRAM inputs

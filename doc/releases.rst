@@ -23,8 +23,9 @@ release  commit   release run  state
 
 The three-tap derivative tenino_dpd_t3, a block of its own for another chip,
 was released from commit 85d5104 (record 037) and signed off at a release. Its
-targets and results are in ``README.md`` (section Three-tap derivative), and its
-outline, pins and clock arrival in ``doc/integration.rst``. It is built from
+targets and results are in ``README.md`` (section Three-tap derivative), its
+picture and open items in section Three-tap derivative below, and its outline,
+pins and clock arrival in ``doc/integration.rst``. It is built from
 release 2.0's assembled sources with ``t3/rtl.patch`` and ``t3/tb.patch`` in
 ``build/t3/``, and ``make t3-signoff`` runs its layout, every project check of
 release 2.0 on it with their failing cases, the proof for its mutant 34 and
@@ -554,3 +555,54 @@ Items still open from releases 1.1 to 1.3
   gathers in the middle of the block, rst_core_n reaches its synchronizer
   through eight repair buffers, and the spare flops are on no scan chain, as
   in release 1.1.
+
+Three-tap derivative
+--------------------
+
+tenino_dpd_t3 was released from commit 85d5104. Its release run (record 037, a
+clean checkout of 85d5104 with an empty build folder, ``make THREADS=8
+SIGNOFF_ARGS=--release signoff``, 1 hour 59 minutes) gave SIGNOFF PASS for
+``signoff/tenino_dpd_t3.toml`` with 30 checks, and its final DEF (29f394c) is
+record 034's layout. The targets and results are the derivative's table in
+``README.md``. The layout picture of that run is ``runs/037-layout.png``:
+
+.. image:: ../runs/037-layout.png
+   :alt: layout of tenino_dpd_t3, release run of record 037
+
+Every project check of release 2.0 passed on it in that run, with its failing
+cases: port clocks, reset trees, spares, scan shift through eight chains,
+macro clocks, the placed and final netlists' equivalence, the gating proof
+(114 banks), the four-state reset checks, release 2.0's RTL under the
+derivative's bench, the fault bench on seven memories and the same-edge pair
+on the RTL and both netlists, the gate-enable mutants (267 of 275, 8 listed
+equivalents) and the proof for survivor 34.
+
+Its released sources, ``t3/rtl.patch``, ``t3/tb.patch``, ``t3/design.json``,
+``t3/reference.patch``, ``t3/mutants/equivalent.tsv`` and every file under
+``tests/cases/t3/``, are locked beside release 2.0's.
+
+Open items of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mutants at a release pass with one to spare, 26 of 30 against 85%.
+  Survivor 34 (``u_fit.delay_line[83]`` stuck at 1, the first issue stage's
+  valid) changes no port with scan_en low by ``make t3-survivor-proof``. Its
+  five lemmas are each proved but are joined by reasoning, not by a tool, and
+  it covers TAPS = 3 only (record 036). Survivors 8, 10 and 15 are release
+  2.0's.
+* The bench took 20.6 s of its 40 s beside another sign-off run (record 035)
+  and 27.7 s in the release run (record 037). Record 031 once measured 38 to
+  39 s on a loaded machine, which could not be brought about again.
+* The same-edge self-test case (``doc/interface.rst``) is one pair of faults,
+  in the matrix and tap 2's table, of a kind (cf_id, a coupling that clears
+  its victim) added to the model for it, since no fault of the first seven
+  kinds is first read in M5 (``doc/plan.rst``, commit 812d570).
+* Sign-off's rtl check leaves 716 of 18,897 compare points, all in the
+  product stages, to 20,000 random cycles (records 030, 031).
+* The equivalence chain left a changed cell between registers undecided (exit
+  2, a failure), so its committed failing case is a cell in front of a macro's
+  pins (record 031).
+* The insertion window of 0.50 to 2.10 ns was not derived again for the
+  derivative, and its latest arrival, 1.980 ns, stands 0.12 ns inside it
+  (record 034).
+* The kit's density rules are not run (no metal fill), as for every release.

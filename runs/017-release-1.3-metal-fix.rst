@@ -161,7 +161,7 @@ Mutants of the patched RTL: 28 of 30 with both benches (survivors the matrix
 wrapper's ``~write`` and the fit engine's ``delay_line[83]``, as in release
 1.1), and 26 of 30 with the design's own bench alone as a release counts
 them, over the bar of 26; the draw of this configuration has no survivor in
-the changed logic. Two mutants made by hand in copies of the RTL, the gate's
+the changed logic. Two mutants written into copies of the RTL, the gate's
 enable without ``mbist_clear`` and CAP_GOOD set instead of cleared, were
 caught by four and five runs.
 

@@ -22,8 +22,8 @@ cd5cc03 and d4905ff):
   macro itself, because the self-test puts compare registers under the same
   instance names (``2 instances match *u_cap_fwd*``);
 * scan stitching puts a falling-edge flop at the head of the nearest chain of
-  its clock instead of stopping, as release 1.2's change did by hand for
-  u_mbist.bist_on.
+  its clock instead of stopping, as release 1.2's change script
+  (``flow/mbist/eco.tcl``) did for u_mbist.bist_on.
 
 The floorplan's estimate and the chains::
 

@@ -116,7 +116,7 @@ Weaknesses
 ----------
 
 * The hold-logic method runs high where data logic shares the loop's cells.
-* The enable table is read from the RTL by hand and not compared by machine
+* The enable table is taken from the RTL's text and not compared by a script
   with the extracted conditions. The monitor shows only that no bank changes
   with its enable low, not that each enable is tight.
 * Instances without a unit's name (10.9 mW) are given to units by fanout.

@@ -27,9 +27,9 @@ Each is therefore a follow-on test, named by ``+then=NAME`` added to one
 existing plusarg set, which runs after that set's own tests from both resets
 asserted together. Without ``+then`` a run is the same as in release 1.3. The
 workload's run takes none, so that its activity and the power figure stay as
-they were. The tests were written by a helper from doc/plan.rst and
-doc/interface.rst and from the intent of the extra bench's tests, without
-reading ``gated/rtl.patch``.
+they were. The tests were written from doc/plan.rst and doc/interface.rst
+and from the intent of the extra bench's tests, without reading
+``gated/rtl.patch``.
 
 ==================================================  ================
 plusarg set                                         follow-on test

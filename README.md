@@ -21,12 +21,11 @@ without a change there.
 
 ## Targets and results
 
-Every figure comes from the release run of record 027
-(`runs/027-release-2.0.rst`, `signoff/tenino_dpd_gated.toml`, a clean
-checkout of commit b07533d with `make signoff SIGNOFF_ARGS=--release`), which
-rebuilt record 023's layout byte for byte, unless the row names another
-source. The baseline is release 1.3's sources through the same base flow in
-the same die (record 019).
+Every figure comes from the release run of record 027 (a clean checkout of
+b07533d with an empty build folder, `make signoff SIGNOFF_ARGS=--release`,
+`signoff/tenino_dpd_gated.toml`), which rebuilt record 023's layout byte for
+byte, unless the row names another source. The baseline is release 1.3's
+sources through the same base flow in the same die (record 019).
 
 | target | required | measured (release 2.0) | status |
 | --- | --- | --- | --- |
@@ -51,20 +50,14 @@ the same die (record 019).
 
 ## What is closed and what is open
 
-Release 2.0 is signed off at a release. Its release run (record 027, `make
-signoff SIGNOFF_ARGS=--release` in a clean checkout of commit b07533d with an
-empty build folder, 1 hour 29 minutes) gave SIGNOFF PASS for tenino_dpd-gated
-(31 checks) with every project check and its failing cases, and rebuilt record
-023's layout byte for byte. Releases 1.1 (tenino_dpd, 30 checks) and 1.3
-(tenino_dpd-capture_clear, 31 checks) passed again, with their DEFs byte for
-byte as in record 024. Release 1.2 (commit 8deb842) is still not signed off at
-a release, because tenino_dpd-mbist failed mutants (25 of 30) with 30 checks
-passed (`doc/releases.rst`, section Release 1.2), so a release run of `make signoff` ends with
-an error after running all four configurations. The release run of record 037 (a clean checkout of 85d5104,
-1 hour 59 minutes) rebuilt every release's DEF byte for byte, gave the same
-verdicts for releases 1.1 to 2.0, and went on to the derivative tenino_dpd_t3,
-which passed with every project check (section Three-tap derivative). tenino_dpd
-is one flat block, so flat timing across a hierarchy has nothing to judge.
+Release 2.0 is signed off at a release: record 027 gave SIGNOFF PASS (31
+checks) with every project check, and releases 1.1 and 1.3 passed again.
+Release 1.2 (8deb842) is not signed off at a release: sign-off's mutants check
+gives 25 of 30 (`doc/releases.rst`, section Release 1.2), so a release run of
+`make signoff` ends with an error after every configuration. The release run
+of record 037 (a clean checkout of 85d5104) rebuilt every release's DEF byte
+for byte, gave the same verdicts and passed the derivative tenino_dpd_t3. The
+block is flat, so flat timing across a hierarchy has nothing to judge.
 
 | release | open item | record |
 | --- | --- | --- |
@@ -89,15 +82,13 @@ is one flat block, so flat timing across a hierarchy has nothing to judge.
 
 tenino_dpd_t3 is release 2.0's design at TAPS = 3 for another chip: a third
 gain table on its own macro (seven in all), a klystron with two samples of
-memory, and an outline of its own from the core-size rule, now a locked goal
-(`doc/plan.rst`, section Three-tap derivative). Its RTL is release 2.0's with
-`t3/rtl.patch` (frozen at 9c5ffeb), and its views are written under the cell
-name tenino_dpd_t3 (`doc/integration.rst`, section Three-tap derivative).
-It is released and signed off at a release: the figures below come from the
-release run of record 037 (`make signoff SIGNOFF_ARGS=--release` in a clean
-checkout of commit 85d5104), whose final DEF (29f394c) is record 034's layout.
-
-![layout of tenino_dpd_t3](runs/037-layout.png)
+memory, and an outline of its own, now a locked goal (`doc/plan.rst` and
+`doc/integration.rst`, sections Three-tap derivative). Its RTL is release
+2.0's with `t3/rtl.patch` (frozen at 9c5ffeb). It is released from commit
+85d5104 and signed off at a release. The figures below come from the release
+run of record 037, a clean checkout of 85d5104 with `make signoff
+SIGNOFF_ARGS=--release`, whose final DEF (29f394c) is record 034's layout. Its
+layout picture, `runs/037-layout.png`, is in record 037 and `doc/releases.rst`.
 
 | target | required | measured (tenino_dpd_t3) | status |
 | --- | --- | --- | --- |
@@ -116,37 +107,17 @@ checkout of commit 85d5104), whose final DEF (29f394c) is record 034's layout.
 | hand-off read-back, kit's Liberty | >= +0.10 ns | func setup +0.15 ns, hold +0.23 ns | met |
 | power at the workload (estimate) | none | 27.6 mW | |
 
-Every project check of release 2.0 passes on it, with their failing cases:
-port clocks, reset trees, spares, scan shift through eight chains, macro
-clocks, the placed and final netlists' equivalence, the gating proof (114
-banks), the four-state reset checks, release 2.0's RTL under the derivative's
-bench, the fault bench on seven memories and the same-edge pair on the RTL and
-both netlists, the gate-enable mutants (267 of 275, 8 listed equivalents) and
-the proof for survivor 34.
-
-Open and listed (records 028 to 037):
-
-* Mutants at a release pass with one to spare. Survivor 34 changes no port
-  with scan_en low by a proof whose lemmas are joined by reasoning (record
-  036); the other three are release 2.0's.
-* The bench took 20.6 s of its 40 s beside a sign-off run (record 035) and
-  27.7 s in the release run, and record 031 once measured 38 to 39 s on a
-  loaded machine.
-* The same-edge self-test case is one pair of faults, of a kind (cf_id) added
-  for it.
-* Sign-off's rtl check leaves 716 of 18,897 compare points to random cycles.
-* The equivalence chain left a changed cell between registers undecided (exit
-  2, a failure), so its committed bad case is a cell in front of a macro's pins.
-* The insertion window was not derived again, and arrivals stand 0.12 ns inside
-  it.
+Every project check of release 2.0 passes on it with its failing cases
+(record 037). What stays open (mutants with one to spare, the bench's time, the
+same-edge case, random compare points, an undecided equivalence case and the
+insertion window) is listed in `doc/releases.rst`, section Three-tap derivative.
 
 ## Building and testing
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow scripts
 platform in `$FLOW_HOME`, OpenROAD, KLayout, Python 3 with pytest and NumPy,
-Yosys and ABC for release 2.0's measurement and proof, the installed sign-off
-command `signoff`, and the synthesis, place-and-route, simulation and
-equivalence tools that `tools/README.rst` lists with their versions.
+Yosys and ABC, the installed sign-off command `signoff`, and the synthesis,
+place-and-route, simulation and equivalence tools of `tools/README.rst`.
 
 | command | use |
 | --- | --- |
@@ -159,16 +130,12 @@ equivalence tools that `tools/README.rst` lists with their versions.
 
 `make ci` runs the model tests, the lock, design and bench checks of releases
 1.1 to 2.0, whose sources are locked, and for the derivative the lock, design,
-bench and mutants checks, its layout through global placement, the placed
-netlist's equivalence with its RTL, the early sign-off and the floorplan and
-scan checks. Everything else that CI ran for releases 1.1 to 2.0 before the
-derivative came (coverage and mutants, the four-state reset checks, the fault
-benches, release 1.1's and 2.0's placed-netlist equivalence and floorplan and
-scan checks, and the gating proof) runs in `make signoff`, where the whole
-sign-off of each release stands in for its early one. CI passed in
-10 minutes 9 seconds at four threads in a clean clone of 6dc9ba0 with an empty
-HOME, beside the release run of record 037. A configuration is signed off only when `signoff` gives SIGNOFF PASS for
-it.
+bench and mutants checks, its layout through global placement with the placed
+netlist's equivalence, the early sign-off and the floorplan and scan checks.
+The releases' other checks run in `make signoff` (`doc/releases.rst`). CI
+passed in 10 minutes 9 seconds at four threads in a clean clone of 6dc9ba0
+with an empty HOME, beside the release run of record 037. A configuration is
+signed off only when `signoff` gives SIGNOFF PASS for it.
 
 ## Documents
 
@@ -177,6 +144,6 @@ it.
 * `doc/integration.rst`: notes for the chip's top level
 * `doc/pins.rst`, `doc/pins_t3.rst`: the pin tables of tenino_dpd and tenino_dpd_t3, generated from their abstracts
 * `doc/design_review.rst`: the review cases and the runs that cover them
-* `doc/releases.rst`: releases 1.0 to 2.0, their changes, targets and rebuilds, and the open items in full
+* `doc/releases.rst`: releases 1.0 to 2.0 and the derivative, their changes, targets and rebuilds, and the open items in full
 * `runs/runs.rst`: the table of runs, beside a record of each run that decided something
 * `tools/README.rst`: the tools, their versions and which runs each step
