@@ -51,13 +51,14 @@ sources through the same base flow in the same die (record 019).
 ## What is closed and what is open
 
 Release 2.0 is signed off at a release: record 027 gave SIGNOFF PASS (31
-checks) with every project check, and releases 1.1 and 1.3 passed again.
-Release 1.2 (8deb842) is not signed off at a release: sign-off's mutants check
-gives 25 of 30 (`doc/releases.rst`, section Release 1.2), so a release run of
-`make signoff` ends with an error after every configuration. The release run
-of record 037 (a clean checkout of 85d5104) rebuilt every release's DEF byte
-for byte, gave the same verdicts and passed the derivative tenino_dpd_t3. The
-block is flat, so flat timing across a hierarchy has nothing to judge.
+checks) with every project check, and releases 1.1 (534cbc0) and 1.3 (e9f4020)
+passed again. Release 1.2 (8deb842) is not signed off at a release: sign-off's
+mutants check gives 25 of 30 (`doc/releases.rst`, section Release 1.2), so a
+release run of `make signoff` ends with an error after every configuration. The
+release run of record 037 (a clean checkout of 85d5104) rebuilt every release's
+DEF byte for byte, gave the same verdicts and passed the derivative
+tenino_dpd_t3. The block is flat, so flat timing across a hierarchy has nothing
+to judge.
 
 | release | open item | record |
 | --- | --- | --- |
@@ -133,9 +134,9 @@ place-and-route, simulation and equivalence tools of `tools/README.rst`.
 bench and mutants checks, its layout through global placement with the placed
 netlist's equivalence, the early sign-off and the floorplan and scan checks.
 The releases' other checks run in `make signoff` (`doc/releases.rst`). CI
-passed in 10 minutes 9 seconds at four threads in a clean clone of 6dc9ba0
-with an empty HOME, beside the release run of record 037. A configuration is
-signed off only when `signoff` gives SIGNOFF PASS for it.
+passed in 9 minutes 1 second at four threads in a clean clone of fbdcb84 with
+an empty HOME. A configuration is signed off only when `signoff` gives SIGNOFF
+PASS for it.
 
 ## Documents
 
