@@ -386,7 +386,7 @@ release 1.3's slot.
      - run record 019, and the frozen check against release 1.3's final DEF
    * - R4
      - The self-test's fault bench finds clock gates by name, and a new gate
-       named u_cg_fit_... gives it a third match.
+       named ``u_cg_fit_...`` gives it a third match.
      - serious
      - No new gate's instance path contains u_cg_fit or u_cg_mbist, and the
        four unit gates keep their names and enables.

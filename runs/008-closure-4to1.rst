@@ -112,8 +112,8 @@ router and DRC violations              0                   0
 (1) Read back on the layout of record 006, with a hand-off SPEF that then
     carried 11% more resistance and capacitance.
 
-The drop of record 006 at 150 um was judged in this session on that record's
-layout, with its own feed points and power. The clk_core insertion is
+The drop of record 006 at 150 um was judged for this record (008) on record
+006's layout, with its own feed points and power. The clk_core insertion is
 sign-off's mean arrival, with the driving cell on the clock port.
 
 Not checked or still weak

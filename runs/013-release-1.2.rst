@@ -25,7 +25,7 @@ Causes
   catches outside a release is ``'~|odd_bits' stuck at 0`` in the matrix's
   compare (u_fit.u_pmat.u_compare). The healthy test of the main bench should
   see it as a FAIL bit of the matrix; why its run does not fail on this mutant
-  was not found in this session.
+  was not found in the work of this record (013).
 
 Both stay open. Release 1.2 is therefore not signed off at a release, though
 the whole sign-off of the same layout without ``--release`` passed (record

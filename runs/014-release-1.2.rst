@@ -1,5 +1,5 @@
 Release 1.2 release run again: 30 checks pass, mutants at a release stays open
-=============================================================================
+==============================================================================
 
 Run: ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of
 commit 4804197 with an empty build folder. It took 30 minutes 43 seconds.

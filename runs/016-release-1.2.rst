@@ -1,5 +1,5 @@
 Release 1.2 release run at the final candidate: the same verdicts as record 014
-==============================================================================
+===============================================================================
 
 Run: ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of
 commit 8deb842 with an empty build folder. It took 33 minutes 6 seconds.

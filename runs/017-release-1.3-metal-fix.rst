@@ -99,13 +99,13 @@ extraction rules scaled by 1.12 and 0.88, in ns:
 ======================================================  =============  =============
 path group                                              release 1.2    release 1.3
 ======================================================  =============  =============
-mbist_clear to u_cg_capture/GATE, setup / hold           none          1.469 / 1.223
-mbist_clear to CAP_GOOD's D, setup / hold                none          1.129 / 1.154
-the gate's own enable logic to GATE, setup / hold        3.884 / 0.970  3.462 / 1.070
-CAP_GOOD's own next state to D, setup / hold             5.369 / 0.237  2.585 / 1.037
-mbist_clear's sinks, worst setup (u_mbist.refused)       2.329          1.886
-mbist_clear's sinks, worst hold (u_mbist.fail[0])        0.789          0.896
-whole block, setup / hold                                0.104 / 0.039  0.104 / 0.039
+mbist_clear to u_cg_capture/GATE, setup / hold          none           1.469 / 1.223
+mbist_clear to CAP_GOOD's D, setup / hold               none           1.129 / 1.154
+the gate's own enable logic to GATE, setup / hold       3.884 / 0.970  3.462 / 1.070
+CAP_GOOD's own next state to D, setup / hold            5.369 / 0.237  2.585 / 1.037
+mbist_clear's sinks, worst setup (u_mbist.refused)      2.329          1.886
+mbist_clear's sinks, worst hold (u_mbist.fail[0])       0.789          0.896
+whole block, setup / hold                               0.104 / 0.039  0.104 / 0.039
 ======================================================  =============  =============
 
 The gate's enable from mbist_clear is the tighter of the two new checks, as
@@ -126,15 +126,15 @@ to 1.059 ns, so the hand-off constraints take their port budgets from
 u_fit.pi_q[4][11] instead of u_fit.ep_i[16], the register nearest the tree's
 mean arrival; the budgets themselves are unchanged.
 
-==================================================  ============  ============
-figure                                              release 1.2   release 1.3
-==================================================  ============  ============
-sign-off setup slack, slow corner (ns)              +0.189494     +0.18951
-sign-off hold slack (ns)                            +0.063209     +0.063209
-read-back on the kit's Liberty, func setup / hold   +0.10 / +0.20 +0.10 / +0.20
-clk_core insertion at the slow corner (ns)          1.058-1.493   1.059-1.493
-wire length (um)                                    3,394,916     3,396,800
-==================================================  ============  ============
+==================================================  =============  =============
+figure                                              release 1.2    release 1.3
+==================================================  =============  =============
+sign-off setup slack, slow corner (ns)              +0.189494      +0.18951
+sign-off hold slack (ns)                            +0.063209      +0.063209
+read-back on the kit's Liberty, func setup / hold   +0.10 / +0.20  +0.10 / +0.20
+clk_core insertion at the slow corner (ns)          1.058-1.493    1.059-1.493
+wire length (um)                                    3,394,916      3,396,800
+==================================================  =============  =============
 
 Testbench
 ---------

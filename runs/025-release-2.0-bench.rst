@@ -94,7 +94,7 @@ draw is the configuration's own::
   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
 
 =========  =========================================================  ==========  =========
-survivor   mutant                                                      record 024  now
+survivor   mutant                                                     record 024  now
 =========  =========================================================  ==========  =========
 8          '~|odd_bits' stuck at 0, u_fit.u_pmat.u_compare.odd_good   survives    survives
 10         u_mbist.sel_status stuck at 1, u_mbist.clk_enable          survives    survives

@@ -5,19 +5,19 @@ Run: ``make t3-synth`` (within ``make t3-final``) at eight threads, on release
 2.0's assembled sources with ``t3/rtl.patch`` as committed in 9c5ffeb, the
 netlist of the first full pass (record 030). The RTL has not changed since.
 
-=======================  ============  ============  ==============
+=======================  ============  =============  ==============
 quantity                 release 2.0   tenino_dpd_t3  plan
-=======================  ============  ============  ==============
-logic cells              33,474        44,123        about 48,000
+=======================  ============  =============  ==============
+logic cells              33,474        44,123         about 48,000
 buffers                  944           1,278
 total cells              34,420        45,403
 registers                4,691 (4)     5,746
 clock gates              92            118
-macros                   6             7             7
+macros                   6             7              7
 area with macros (um2)   n/a           1,228,114
 setup at the synthesis   met           met, 0.05 ns
 estimate                               to spare
-=======================  ============  ============  ==============
+=======================  ============  =============  ==============
 
 (4) the registers of release 2.0's final netlist (record 026).
 

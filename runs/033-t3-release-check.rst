@@ -1,5 +1,5 @@
 Derivative tenino_dpd_t3: sign-off at a release on record 031's layout
-=====================================================================
+======================================================================
 
 Run: ``signoff run signoff/tenino_dpd_t3.toml --release -j 6`` into a folder
 of its own, on record 031's final DEF (50a7249), the derivative's RTL and bench

@@ -38,21 +38,20 @@ Insertion of clk_core at the slow corner on extracted wires, by the project's
 insertion check (earliest early and latest late over both edges), and the
 deepest gated branches (the gate's clock pin and its latest register, late):
 
-=======================  ===============  ===============  ===============
-                         record 031       gates held       gates held and
-                                          (trial)          bist_on fixed
-=======================  ===============  ===============  ===============
-clk_core registers       1.660 to 2.157   1.711 to 2.332   1.531 to 1.980
-clk_core macro pins      1.685 to 2.158   1.759 to 2.208   1.590 to 1.972
-latest sink              u_fit.pmat_rb_   u_mbist.bist_on  u_fit.fifo_word
-                         word[32]                          [1][51]
-u_cg_fit, gate / latest  0.993 / 2.158    0.949 / 2.175    0.783 / 1.972
-u_cg_capture             0.953 / 2.137    0.788 / 2.223    0.803 / 1.968
-u_cg_mbist               1.200 / 2.009    1.004 / 2.185    1.161 / 1.926
-insertion check          FAIL             FAIL             PASS
-clock gate check         FAIL u_cg_mbist  PASS             PASS
+=======================  ==========================  ===================  ==========================
+                         record 031                  gates held           gates held and
+                                                     (trial)              bist_on fixed
+=======================  ==========================  ===================  ==========================
+clk_core registers       1.660 to 2.157              1.711 to 2.332       1.531 to 1.980
+clk_core macro pins      1.685 to 2.158              1.759 to 2.208       1.590 to 1.972
+latest sink              ``u_fit.pmat_rb_word[32]``  ``u_mbist.bist_on``  ``u_fit.fifo_word[1][51]``
+u_cg_fit, gate / latest  0.993 / 2.158               0.949 / 2.175        0.783 / 1.972
+u_cg_capture             0.953 / 2.137               0.788 / 2.223        0.803 / 1.968
+u_cg_mbist               1.200 / 2.009               1.004 / 2.185        1.161 / 1.926
+insertion check          FAIL                        FAIL                 PASS
+clock gate check         FAIL u_cg_mbist             PASS                 PASS
                          386.9 um
-=======================  ===============  ===============  ===============
+=======================  ==========================  ===================  ==========================
 
 Holding the gates alone cured the gate check and made insertion worse, since
 bist_on's branch was then the deepest of the tree. With both fixes the latest

@@ -44,17 +44,17 @@ Seven waits that can last many cycles became loops on an event control with
 the same condition (``t3/tb.patch``, lines of the patched
 ``tb/tenino_dpd_tb.sv``). Waits of a few cycles stay as written.
 
-=========  =========================================  ===============================================
-lines      wait                                       held for
-=========  =========================================  ===============================================
-484, 995   stimulus idle                              whole random streams and 1,536-line segments
-548, 549   comment                                    says why long waits are event controls
-550        APB caller, transfer done                  every APB transfer, most of the fit polls
-586        APB master, request pending                every idle bus cycle
-2777       self-test process, named test done         the whole named test
-3220       follow-on process, test and self-test      the whole run
-3296, 3297 main sequence, test, self-test, follow-on  the whole run
-=========  =========================================  ===============================================
+==========  =========================================  ===============================================
+lines       wait                                       held for
+==========  =========================================  ===============================================
+484, 995    stimulus idle                              whole random streams and 1,536-line segments
+548, 549    comment                                    says why long waits are event controls
+550         APB caller, transfer done                  every APB transfer, most of the fit polls
+586         APB master, request pending                every idle bus cycle
+2777        self-test process, named test done         the whole named test
+3220        follow-on process, test and self-test      the whole run
+3296, 3297  main sequence, test, self-test, follow-on  the whole run
+==========  =========================================  ===============================================
 
 Each loop tests the same condition and resumes in the same time step as the wait
 that it replaces. The logs before and after agree line for line in all twelve

@@ -49,6 +49,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 (6) The first form of the gated RTL, not committed (record 021).
 (7) The derivative tenino_dpd_t3 at TAPS = 3 (records 028 to 031); synthesis's estimate met 8.695 ns with 0.05 ns to spare.
 (8) 9c5ffeb's RTL and scripts, with the derivative's bit slices and clock root as they stood before record 030's findings.
+
 Records 020, 022, 025, 026, 034, 035 and 036 decided a measurement, clock-tree trials, the bench, the equivalence and a mutant, and have no row of their own (the layout of 034 is the one that 037 signed off). The global-route figure of 023, 024 and 027 was read from the rebuilt layout's route log, the same DEF.
 
 Records:
