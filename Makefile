@@ -11,7 +11,12 @@ SDC_FILE ?= constraints/func.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # a build for an earlier release's slot gives that die (width height, um); empty lets the floorplan size the die
 DIE_SIZE ?=
-export BUILD_DIR SDC_FILE DIE_SIZE
+# settings of a later release, empty for the earlier ones: the clock pins whose inputs the global-route repair holds to
+# the srams' margin (the base flow's A_CLK pins), and a tree of buffers alone in release 2.0's clock stage
+SRAM_HOLD_PINS ?=
+CTS_NO_INVERTERS ?=
+export BUILD_DIR SDC_FILE DIE_SIZE SRAM_HOLD_PINS CTS_NO_INVERTERS
+LAYOUT_SETTINGS := $(strip $(if $(SRAM_HOLD_PINS),SRAM_HOLD_PINS=$(SRAM_HOLD_PINS)) $(if $(CTS_NO_INVERTERS),CTS_NO_INVERTERS=$(CTS_NO_INVERTERS)))
 # the clock stage, which release 2.0 replaces with its own, and the floorplan and bit slices, which the derivative replaces
 CTS_SCRIPT ?= $(FLOW_DIR)/cts.tcl
 FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
@@ -30,6 +35,11 @@ endif
 PLACE_INPUTS := $(BUILD_DIR)/1_floorplan.odb $(COMMON) $(FLOW_DIR)/place.tcl $(SLICES_SCRIPT)
 CTS_INPUTS := $(BUILD_DIR)/2_place.odb $(COMMON) $(CTS_SCRIPT)
 ROUTE_INPUTS := $(BUILD_DIR)/3_cts.odb $(COMMON) $(FLOW_DIR)/route.tcl
+# the settings join the inputs of the stages that read them as a file, so that changing them reruns those stages
+ifneq ($(LAYOUT_SETTINGS),)
+CTS_INPUTS += $(BUILD_DIR)/settings.txt
+ROUTE_INPUTS += $(BUILD_DIR)/settings.txt
+endif
 ECO_INPUTS := $(BUILD_DIR)/4_route.odb $(COMMON) $(FLOW_DIR)/eco.tcl flow/scripts/scale_rules.py
 FINAL_INPUTS := $(BUILD_DIR)/4_eco.odb $(COMMON) $(FLOW_DIR)/final.tcl
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -75,6 +85,11 @@ $(BUILD_DIR)/5_final_gds.sha: $(GDS_INPUTS) FORCE
 $(BUILD_DIR)/die_size.txt: FORCE
 	@mkdir -p $(@D)
 	@echo '$(DIE_SIZE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(LAYOUT_SETTINGS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages

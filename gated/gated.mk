@@ -28,11 +28,14 @@ gated-baseline-place: $(CC_SOURCES) $(GATED_SDC)
 GATED_SOURCES := $(GATED_DIR)/sources.sha
 GATED_PATCH := gated/rtl.patch
 GATED_TB_PATCH := gated/tb.patch
+# a later release adds its own patches after these, and names its own design file
+GATED_EXTRA_PATCHES ?=
+GATED_DESIGN ?= gated/design.json
 
 .PHONY: gated-sources
 gated-sources: $(GATED_SOURCES)
 
-$(GATED_DIR)/sources.sha: $(CC_SOURCES) $(GATED_PATCH) $(GATED_TB_PATCH) FORCE
+$(GATED_DIR)/sources.sha: $(CC_SOURCES) $(GATED_PATCH) $(GATED_TB_PATCH) $(GATED_EXTRA_PATCHES) FORCE
 	mkdir -p $(GATED_DIR)
 	sha256sum $(filter-out FORCE,$^) > $@.new
 	if cmp -s $@.new $@ && test -d $(GATED_DIR)/rtl && test -d $(GATED_DIR)/tb; then rm $@.new; else \
@@ -40,14 +43,15 @@ $(GATED_DIR)/sources.sha: $(CC_SOURCES) $(GATED_PATCH) $(GATED_TB_PATCH) FORCE
 		cp -r $(CC_DIR)/rtl $(CC_DIR)/tb $(GATED_DIR)/ && \
 		patch -s -p1 -d $(GATED_DIR) < $(GATED_PATCH) && \
 		patch -s -p1 -d $(GATED_DIR) < $(GATED_TB_PATCH) && \
+		for patch in $(GATED_EXTRA_PATCHES); do test ! -s $$patch || patch -s -p1 -F0 -d $(GATED_DIR) < $$patch || exit 1; done && \
 		mv $@.new $@; fi
 
-GATED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("gated/design.json"))["files"]))')
+GATED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GATED_DESIGN)"))["files"]))')
 
 # release 2.0's layout: the base flow on the gated sources in release 1.3's die, with its own clock stage
 GATED_LAYOUT := $(GATED_DIR)/layout
 GATED_ENV = BUILD_DIR=$(GATED_LAYOUT) RTL_FILES="$(GATED_RTL_FILES)" SDC_FILE=$(GATED_SDC) DIE_SIZE="$(GATED_DIE)" \
-	CTS_SCRIPT=flow/gated/cts.tcl
+	CTS_SCRIPT=flow/gated/cts.tcl $(GATED_EXTRA_ENV)
 GATED_FINAL := $(GATED_LAYOUT)/5_final.odb $(GATED_LAYOUT)/5_final.def $(GATED_LAYOUT)/5_final.v $(GATED_LAYOUT)/5_final.gds
 GATED_AS_BUILT := $(foreach file,$(GATED_FINAL) $(GATED_LAYOUT)/scan_chains.txt,-o $(file))
 

@@ -4,6 +4,10 @@ T3_DIR := build/t3
 T3_SOURCES := $(T3_DIR)/sources.sha
 T3_PATCH := t3/rtl.patch
 T3_TB_PATCH := t3/tb.patch
+# a later release of the derivative names its own design file, supply feeds and layout settings
+T3_DESIGN ?= t3/design.json
+T3_POWER_SOURCES ?= signoff/tenino_dpd_t3
+T3_EXTRA_ENV ?=
 
 .PHONY: t3-sources
 t3-sources: $(T3_SOURCES)
@@ -19,7 +23,7 @@ $(T3_DIR)/sources.sha: $(GATED_SOURCES) $(T3_PATCH) $(T3_TB_PATCH) FORCE
 		done && \
 		mv $@.new $@; fi
 
-T3_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("t3/design.json"))["files"]))')
+T3_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(T3_DESIGN)"))["files"]))')
 
 # layout: the base flow with the derivative's floorplan and bit slices and release 2.0's clock stage, in the die that the
 # core-size rule gives
@@ -30,7 +34,7 @@ T3_SDC := $(GATED_SDC)
 T3_ENV = BUILD_DIR=$(T3_LAYOUT) RTL_FILES="$(T3_RTL_FILES)" SDC_FILE=$(T3_SDC) TOP=tenino_dpd_t3 \
 	SYNTH_KEEP="u_rst_core.rst_out_n u_rst_apb.rst_out_n" FLOORPLAN_SCRIPT=flow/t3/floorplan.tcl \
 	SLICES_SCRIPT=flow/t3/slices.tcl CTS_SCRIPT=flow/gated/cts.tcl CTS_ROOT_CELL=built \
-	CTS_HOLD_GATES=1
+	CTS_HOLD_GATES=1 $(T3_EXTRA_ENV)
 T3_NETLIST := $(T3_LAYOUT)/synth/tenino_dpd_t3.v
 T3_FINAL := $(T3_LAYOUT)/5_final.odb $(T3_LAYOUT)/5_final.def $(T3_LAYOUT)/5_final.v $(T3_LAYOUT)/5_final.gds
 T3_AS_BUILT := $(foreach file,$(T3_FINAL) $(T3_LAYOUT)/scan_chains.txt,-o $(file))
@@ -107,10 +111,10 @@ t3-equiv-final: t3-equiv t3-equiv-chain t3-equiv-chain-case
 
 # supply feed points of the derivative's own outline
 .PHONY: t3-power-sources
-t3-power-sources: signoff/tenino_dpd_t3.sources-chip.toml signoff/tenino_dpd_t3.sources-sparse.toml
-signoff/tenino_dpd_t3.sources-chip.toml: $(T3_LAYOUT)/5_final.def flow/scripts/power_sources.py
+t3-power-sources: $(T3_POWER_SOURCES).sources-chip.toml $(T3_POWER_SOURCES).sources-sparse.toml
+$(T3_POWER_SOURCES).sources-chip.toml: $(T3_LAYOUT)/5_final.def flow/scripts/power_sources.py
 	python3 flow/scripts/power_sources.py $< $@ 50
-signoff/tenino_dpd_t3.sources-sparse.toml: $(T3_LAYOUT)/5_final.def flow/scripts/power_sources.py
+$(T3_POWER_SOURCES).sources-sparse.toml: $(T3_LAYOUT)/5_final.def flow/scripts/power_sources.py
 	python3 flow/scripts/power_sources.py $< $@ 150
 
 # the derivative's sign-off, after release 2.0's, with the same arguments, and every own check of its layout and sources first

@@ -20,7 +20,12 @@ repair_design
 # the routed repair on extracted wires keeps the margin for extraction, so this repair aims low and spends no more area than global routes ask
 repair_timing -setup -setup_margin 0.05
 # extra hold uncertainty on the sram clock pins gives their inputs 0.1 ns of margin
-set sram_clock_pins [get_pins */A_CLK]
+# SRAM_HOLD_PINS adds the self-test clock pins, whose inputs the macros' views time from A_BIST_CLK
+set sram_hold_pins */A_CLK
+if {[info exists ::env(SRAM_HOLD_PINS)] && $::env(SRAM_HOLD_PINS) ne ""} {
+  set sram_hold_pins $::env(SRAM_HOLD_PINS)
+}
+set sram_clock_pins [get_pins $sram_hold_pins]
 set_clock_uncertainty -hold 0.12 $sram_clock_pins
 repair_timing -hold -hold_margin 0.03
 unset_clock_uncertainty -hold $sram_clock_pins

@@ -5,6 +5,10 @@ GATED_PROOF_DIR := $(GATED_DIR)/proof
 GATED_PROOF_THREADS ?= 4
 GATED_PROOF_CASES := tests/cases/gated_proof
 GATED_PROOF_LIBS = $(SLOW_LIBS)
+# release 1.3's sources, or a later release's own reference
+GATED_PROOF_REFERENCE_SOURCES ?= $(CC_SOURCES)
+GATED_PROOF_REFERENCE_DIR ?= $(CC_DIR)/rtl
+GATED_PROOF_REFERENCE_FILES ?= $(CC_RTL_FILES)
 
 # model of one release: files, output folder
 gated_proof_model = mkdir -p $(2) && PROOF_FILES="$(1)" PROOF_LIBS="$(GATED_PROOF_LIBS)" PROOF_TOP=tenino_dpd PROOF_OUT=$(2) \
@@ -16,8 +20,8 @@ gated_proof_run = TMPDIR=/tmp python3 gated/proof/prove.py $(GATED_PROOF_DIR)/re
 
 .PHONY: gated-proof gated-proof-cases
 
-$(GATED_PROOF_DIR)/reference/model.json: $(CC_SOURCES) gated/proof/model.py
-	$(call gated_proof_model,$(CC_RTL_FILES),$(@D)) || { tail -20 $(@D)/model.log; exit 1; }
+$(GATED_PROOF_DIR)/reference/model.json: $(GATED_PROOF_REFERENCE_SOURCES) gated/proof/model.py
+	$(call gated_proof_model,$(GATED_PROOF_REFERENCE_FILES),$(@D)) || { tail -20 $(@D)/model.log; exit 1; }
 
 $(GATED_PROOF_DIR)/implementation/model.json: $(GATED_SOURCES) gated/proof/model.py
 	$(call gated_proof_model,$(GATED_RTL_FILES),$(@D)) || { tail -20 $(@D)/model.log; exit 1; }
@@ -39,7 +43,7 @@ gated-proof-cases: $(GATED_PROOF_DIR)/reference/model.json $(GATED_SOURCES) gate
 		folder=$(GATED_PROOF_DIR)/cases/$$name; \
 		rm -rf $$folder && mkdir -p $$folder; \
 		if [ "$$base" = gated ]; then source=$(GATED_DIR)/rtl; files="$(GATED_RTL_FILES)"; \
-		else source=$(CC_DIR)/rtl; files="$(CC_RTL_FILES)"; fi; \
+		else source=$(GATED_PROOF_REFERENCE_DIR); files="$(GATED_PROOF_REFERENCE_FILES)"; fi; \
 		cp -r $$source $$folder/rtl; \
 		files=$$(echo $$files | sed "s#$$source/#$$folder/rtl/#g"); \
 		if [ "$$patch" != - ] && ! patch -s -p1 -d $$folder < $(GATED_PROOF_CASES)/$$patch; then \
