@@ -18,7 +18,7 @@ gated_mutants_snapshot = \
 		|| { echo "FAIL $(1): $(GATED_DIR)/rtl changed while it was copied"; exit 1; }
 
 # campaign from a snapshot folder, with the options that follow
-gated_mutants_run = python3 gated/mutants/campaign.py --design gated/design.json --source-rtl $(GATED_DIR)/rtl \
+gated_mutants_run = python3 gated/mutants/campaign.py --design $(GATED_DESIGN) --source-rtl $(GATED_DIR)/rtl \
 	--rtl $(1)/rtl --out $(1) --sim "$(GATED_MUTANTS_SIM)" --cpus $(GATED_MUTANTS_CPUS) --timeout $(GATED_MUTANTS_TIMEOUT)
 
 .PHONY: gated-enable-mutants gated-enable-mutants-ci gated-enable-mutants-cases

@@ -18,7 +18,7 @@ t3_mutants_snapshot = \
 		|| { echo "FAIL $(1): $(T3_DIR)/rtl changed while it was copied"; exit 1; }
 
 # campaign from a snapshot folder, with the options that follow
-t3_mutants_run = python3 gated/mutants/campaign.py --design t3/design.json --source-rtl $(T3_DIR)/rtl \
+t3_mutants_run = python3 gated/mutants/campaign.py --design $(T3_DESIGN) --source-rtl $(T3_DIR)/rtl \
 	--rtl $(1)/rtl --out $(1) --sim "$(T3_MUTANTS_SIM)" --cpus $(T3_MUTANTS_CPUS) --timeout $(T3_MUTANTS_TIMEOUT) \
 	--top tenino_dpd_t3 --label t3-enable-mutants
 

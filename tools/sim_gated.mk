@@ -7,7 +7,7 @@ GATED_BENCH_TIMEOUT = 900
 GATED_FAULT_BENCH = $(GATED_DIR)/tb/dpd_tb_pkg.sv $(GATED_DIR)/tb/tenino_dpd_mbist_tb.sv
 
 # a field of the design's bench, a list one item a line
-gated_bench = python3 -c 'import json, sys; value = json.load(open("gated/design.json"))["bench"][sys.argv[1]]; \
+gated_bench = python3 -c 'import json, sys; value = json.load(open("$(GATED_DESIGN)"))["bench"][sys.argv[1]]; \
 	print("\n".join(value) if isinstance(value, list) else value)' $(1)
 
 # release 1.2's cases name its own copies of the sources
@@ -22,7 +22,7 @@ GATED_BENCH_DESIGN ?= $(GATED_RTL_FILES)
 gated-bench: $(GATED_SOURCES)
 	@mkdir -p $(GATED_SIM_LOGS)/bench
 	@top=$$($(call gated_bench,top)) && files=$$($(call gated_bench,files)) && sets=$$($(call gated_bench,plusargs)) \
-		|| { echo "FAIL gated-bench: no bench in gated/design.json"; exit 1; }; \
+		|| { echo "FAIL gated-bench: no bench in $(GATED_DESIGN)"; exit 1; }; \
 	runs=0; failures=0; \
 	while read -r plusargs; do \
 		log=$(GATED_SIM_LOGS)/bench/$$(echo "$$plusargs" | sed -e 's/+//g' -e 's/=/-/g' -e 's/ /_/g').log; \

@@ -9,7 +9,7 @@ T3_MEMORIES = 0 1 2 3 4 5 6
 T3_PAIRS = 5:6
 
 # a field of the derivative's bench, a list one item a line
-t3_bench = python3 -c 'import json, sys; value = json.load(open("t3/design.json"))["bench"].get(sys.argv[1]) or []; \
+t3_bench = python3 -c 'import json, sys; value = json.load(open("$(T3_DESIGN)"))["bench"].get(sys.argv[1]) or []; \
 	value = [f"{name}={text}" for name, text in value.items()] if isinstance(value, dict) else value; \
 	print("\n".join(value) if isinstance(value, list) else value)' $(1)
 
@@ -25,7 +25,7 @@ t3_case = sed 's\#build/mbist/rtl/\#$(T3_DIR)/rtl/\#g' $(1)
 define t3_bench_runs
 	@mkdir -p $(3)
 	@top=$$($(call t3_bench,top)) && files=$$($(call t3_bench,files)) && sets=$$($(call t3_bench,plusargs)) \
-		|| { echo "FAIL $(4): no bench in t3/design.json"; exit 1; }; \
+		|| { echo "FAIL $(4): no bench in $(T3_DESIGN)"; exit 1; }; \
 	runs=0; failures=0; \
 	while read -r plusargs; do \
 		log=$(3)/$$(echo "$$plusargs" | sed -e 's/+//g' -e 's/=/-/g' -e 's/ /_/g').log; \
