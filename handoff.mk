@@ -35,17 +35,22 @@ $(HANDOFF_DIR)/SHA256SUMS: $(BUILD_DIR)/handoff.sha
 	export HANDOFF_MODE=func HANDOFF_CORNER=fast; $(call run_stage,handoff_model,handoff_func_fast)
 	export HANDOFF_MODE=shift HANDOFF_CORNER=slow; $(call run_stage,handoff_model,handoff_shift_slow)
 	export HANDOFF_MODE=shift HANDOFF_CORNER=fast; $(call run_stage,handoff_model,handoff_shift_fast)
-	export HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc; $(call run_stage,handoff_readback,handoff_readback_func)
-	export HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_shift.sdc; $(call run_stage,handoff_readback,handoff_readback_shift)
+	for mode in func shift; do for corner in slow fast; do \
+		export HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc HANDOFF_CORNER=$$corner; \
+		$(call run_stage,handoff_readback,handoff_readback_$${mode}_$$corner) || exit 1; \
+	done; done
 	cp $(BUILD_DIR)/5_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cd $(HANDOFF_DIR) && sha256sum $(TOP)* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 # each case breaks a copy of one view, which its check must then refuse with the words given
+# a case whose script ends in _fast.sed reads back at the fast corner, and the others at the slow one
 HANDOFF_CASES_DIR := $(BUILD_DIR)/checks/handoff_cases
 
 handoff-cases: $(HANDOFF_DIR)/SHA256SUMS
 	@failures=0; \
 	while read -r view script expected; do \
+		view=$${view/#tenino_dpd/$(TOP)}; \
+		corner=slow; case $$script in *_fast.sed) corner=fast ;; esac; \
 		dir=$(HANDOFF_CASES_DIR)/$${script%.sed}; \
 		rm -rf $$dir; mkdir -p $$dir; \
 		sed -f tests/cases/handoff/$$script $(HANDOFF_DIR)/$$view > $$dir/$$view || exit 1; \
@@ -53,7 +58,7 @@ handoff-cases: $(HANDOFF_DIR)/SHA256SUMS
 			echo "FAIL $$script: changes nothing in $$view"; failures=$$((failures + 1)); continue; \
 		fi; \
 		case $$view in \
-			*.sdc) HANDOFF_SDC=$$dir/$$view $(PNR) $(FLOW_DIR)/handoff_readback.tcl > $$dir/check.log 2>&1 ;; \
+			*.sdc) HANDOFF_SDC=$$dir/$$view HANDOFF_CORNER=$$corner $(PNR) $(FLOW_DIR)/handoff_readback.tcl > $$dir/check.log 2>&1 ;; \
 			*.lef) python3 flow/scripts/pin_table.py $$dir/$$view $$dir/pins.rst > $$dir/check.log 2>&1 ;; \
 			*) echo "FAIL $$script: no check reads $$view"; exit 1 ;; \
 		esac; \

@@ -1,1 +1,1 @@
-/^END tenino_dpd$/,$d
+/^END tenino_dpd\(_t3\)\?$/,$d
