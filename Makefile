@@ -153,7 +153,7 @@ ci-flow: place
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release judges the release bars
 # release 1.1 first, then the memory self-test change on its database
 # then release 1.2's self-test change on it, and release 1.3's metal-only change on that; each runs whatever the one before gave
-# and release 2.0, built from rtl in release 1.3's slot, then the three-tap derivative in its own outline
+# and release 2.0, built from rtl in release 1.3's slot, then the three-tap derivative in its own outline, and release 2.1 of both
 # release 1.1's checks that ci ran before the derivative came: four-state reset, equivalence of the placed netlist, and the
 # floorplan and scan checks, each with its failing cases
 signoff: gds power-sources scan-shift scan-shift-cases routed-checks reset-x reset-x-cases reset-x-netlist equiv checks check-cases
@@ -163,6 +163,8 @@ signoff: gds power-sources scan-shift scan-shift-cases routed-checks reset-x res
 	$(MAKE) capture-clear-signoff || status=1; \
 	$(MAKE) gated-signoff || status=1; \
 	$(MAKE) t3-signoff || status=1; \
+	$(MAKE) bridge-signoff || status=1; \
+	$(MAKE) bridge-t3-signoff || status=1; \
 	exit $$status
 
 # static drop at the least feed that the chip may give, in a folder of its own
@@ -195,3 +197,4 @@ include t3/proof.mk
 include tools/sim_t3.mk
 include tools/sim_t3_checks.mk
 include tools/mutants_t3.mk
+include bridge/bridge.mk

@@ -5,8 +5,8 @@ FLOW_SCRIPTS = $(wildcard flow/tenino_dpd/*.tcl)
 .PHONY: ci checks check-cases
 
 # the landing test, in the order of the flow
-# releases 1.1 to 2.0, whose sources are locked, keep their lock, design and bench here, and the rest of their checks run in
-# make signoff; the derivative runs through global placement with its checks
+# releases 1.1 to 2.0, whose sources are locked, and release 2.1 of both tops keep their lock, design and bench here, and the
+# rest of their checks run in make signoff; the derivative's first release runs through global placement with its checks
 ci:
 	python3 -m pytest -q model/
 	signoff run signoff/tenino_dpd.toml --only lock,design,bench
@@ -22,6 +22,10 @@ ci:
 	$(MAKE) t3-equiv
 	signoff run signoff/tenino_dpd_t3.toml --early $(T3_LAYOUT)/2_place.def
 	$(MAKE) t3-checks
+	$(MAKE) bridge-sources
+	signoff run signoff/tenino_dpd_bridge.toml --only lock,design,bench
+	$(MAKE) bridge-t3-sources
+	signoff run signoff/tenino_dpd_t3_bridge.toml --only lock,design,bench
 
 # floorplan and scan targets that sign-off does not measure
 checks: $(PLACED)
