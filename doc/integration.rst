@@ -299,7 +299,8 @@ returns every tap to its reset gain and the coefficients to their reset values,
 and clears CORE_READY. The SRAM contents are kept but the tables stay unused
 until the next refill. While the core is in reset, drive and feedback samples
 are ignored, and the APB side keeps answering. ID and BRIDGE answer from the
-pclk side, and any other access completes at once with apb_pslverr high. An
+pclk side, and while BRIDGE.CORE_READY reads 0 any other access completes in 2
+pclk cycles with apb_pslverr high. An
 access that was waiting for the core when rst_core_n fell completes the same
 way, unless the core had already answered it. A register write that had already
 crossed may have taken effect before the reset cleared it. Core registers are
@@ -337,22 +338,34 @@ Scan
 
 The block has eight mux-scan chains, and no chain mixes clocks. Chain k runs
 from scan_in[k] to scan_out[k], both in the clock channel on the south edge.
+The hand-off is release 2.0, and the flops of each chain are:
 
-=======  ========  ================================================
-chain    clock     flops
-=======  ========  ================================================
-0 to 6   clk_core  636, 636, 653, 663, 656, 637, 636 (run 012)
-7        pclk      82 (run 012)
-=======  ========  ================================================
+=======  ========  =====================  ==============================
+chain    clock     release 2.0 (run 027)  releases 1.2 and 1.3 (run 012)
+=======  ========  =====================  ==============================
+0        clk_core  645                    636
+1        clk_core  645                    636
+2        clk_core  645                    653
+3        clk_core  646                    663
+4        clk_core  645                    656
+5        clk_core  645                    637
+6        clk_core  646                    636
+7        pclk      82                     82
+=======  ========  =====================  ==============================
 
-The layout of release 1.1 split the flops of each clock into its chains by
-position, west to east, with 636 flops in each of chains 0 to 6. The self-test
-of release 1.2 stitched its 67 flops into the nearest chain of clk_core.
-Chain 3 starts with the falling-edge register of A_BIST_EN, which takes
-scan_in half a cycle before the chain's first rising-edge flop and adds no
-shift, so chain 3 shifts in 662 cycles. scan_in[3] must settle before the
-falling edge of the shift clock. Each chain runs north up the
+Release 2.0's layout splits the rising-edge flops of each clock into its
+chains by position, west to east. The layout of release 1.1 did the same with
+636 flops in each of chains 0 to 6, and the self-test of release 1.2 stitched
+its 67 flops into the nearest chain of clk_core. Each chain runs north up the
 west half of its strip and back south down the east half, in bands 40 um high.
+
+In every release since 1.2, chain 3 starts with the falling-edge register of
+A_BIST_EN (u_mbist.bist_on), which takes scan_in[3] half a cycle before the
+chain's first rising-edge flop and adds no shift. Chain 3 therefore shifts in
+645 cycles in release 2.0 and in 662 cycles in releases 1.2 and 1.3, and every
+other chain in one cycle per flop. scan_in[3] must settle before the falling
+edge of the shift clock.
+
 No chain ends on the first stage of a synchronizer or on a flop without reset,
 so each scan_out shows a known value after reset in functional mode and follows
 the last flop of its chain in operation. The layout writes the order of every
@@ -546,8 +559,9 @@ writes them to build/gated/layout/handoff.
 
 The pins, the LEF's pin layers and shapes and the supply straps are release
 1.3's, so the chip's floorplan, routing and supply feed stay as they are. The
-views differ from release 1.3's inside the block only: the netlists, the
-parasitics, the timing models' arcs and the constraints' reference register.
+block was placed and stitched again, so the views differ from release 1.3's in
+the netlists, the parasitics, the timing models' arcs, the constraints'
+reference register and the scan chains (section Scan).
 Read back on the kit's Liberty with the hand-off constraints, the block has
 +0.17 ns of setup and +0.19 ns of hold (run 027). The spare cells are release
 1.1's set, placed again after the new placement, so their places differ from
@@ -566,12 +580,13 @@ Three-tap derivative
 --------------------
 
 tenino_dpd_t3 is the three-tap derivative for another chip. It has every port,
-clock, reset, scan chain and supply pin of tenino_dpd, with the same edge
-assignment and pin order, and the registers that depend on TAPS are listed in
-the interface specification. ``make handoff`` writes its views to
-build/t3/layout/handoff with the file names of section Views, tenino_dpd
-replaced by tenino_dpd_t3. That is also the name of the cell in the GDS, the
-LEF macro and the Liberty cell, so that both blocks can stand in one library.
+clock, reset and supply pin of tenino_dpd, with the same edge assignment and
+pin order, and eight scan chains of its own (section Scan chains below). The
+registers that depend on TAPS are listed in the interface specification.
+``make handoff`` writes its views to build/t3/layout/handoff with the file
+names of section Views, tenino_dpd replaced by tenino_dpd_t3. That is also the
+name of the cell in the GDS, the LEF macro and the Liberty cell, so that both
+blocks can stand in one library.
 The derivative is released from commit 85d5104 (run record 037), and the
 figures below come from that release run's layout and views.
 
@@ -623,3 +638,21 @@ about 1.8 ns at the slow corner. The port registers stand within 2% of the
 period of the clock's mean arrival. Read back against the kit's Liberty on the
 timing netlist, the func views have +0.15 ns of setup and +0.23 ns of hold, and
 the shift views +3.80 ns and +0.23 ns.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched as in release 2.0 (section Scan), on the derivative's
+own placement. Chain 5 starts with the falling-edge register of A_BIST_EN
+(u_mbist.bist_on), which takes scan_in[5] half a cycle before the chain's first
+rising-edge flop and adds no shift. scan_in[5] must therefore settle before the
+falling edge of the shift clock.
+
+=======  ========  =====  ============
+chain    clock     flops  shift cycles
+=======  ========  =====  ============
+0 to 4   clk_core  809    809
+5        clk_core  810    809
+6        clk_core  809    809
+7        pclk      82     82
+=======  ========  =====  ============

@@ -150,12 +150,13 @@ several commands in one write          decided in the order CLEAR, ARM, FIT,
                                        ones before left
 =====================================  =====================================
 
-While the memory self-test runs, ARM, FIT and REFILL are refused (section
-Memory self-test).
+ARMED ends only when a pulse starts the capture, or at rst_core_n, and no
+command disarms. While the memory self-test runs, ARM, FIT and REFILL are
+refused (section Memory self-test).
 
-A capture may be fitted more than once. Each fit starts from the coefficients in
-use, so a second fit continues the adaptation. Coefficients written over APB
-take effect in the tables only after a REFILL or a fit.
+A capture may be fitted more than once. Each fit starts from the COEF registers
+as they stand, so a second fit continues the adaptation. Coefficients written
+over APB take effect in the tables only after a REFILL or a fit.
 
 Capture timing
 ~~~~~~~~~~~~~~
@@ -181,11 +182,25 @@ not the tap is loaded, so a table that was never refilled reads undefined.
 Bridge timing
 ~~~~~~~~~~~~~
 
-An access that needs the core holds apb_pready low while the request crosses to
-clk_core and the response crosses back. A register access takes 6 or 7 pclk
-cycles with its setup cycle, depending on the phase of the two clocks. A memory read then waits for a cycle in which the memory is free
-(next section). A memory read that finds no free cycle within 1024 clk_core
-cycles completes with apb_pslverr high and prdata zero.
+ID and BRIDGE are answered on the pclk side. Every other address crosses the
+bridge, and the access holds apb_pready low while the request crosses to
+clk_core and the response crosses back. The lengths below are pclk cycles
+counted with the setup cycle, and where two are given, the phase of the two
+clocks decides between them.
+
+=======================================  ====================================
+access                                   pclk cycles
+=======================================  ====================================
+ID or BRIDGE, read or write              2, or 3 right after an access that
+                                         crossed the bridge
+register access, or an access that ends  6 or 7
+in an address error
+memory read, memory free                 7 or 8
+=======================================  ====================================
+
+A memory read whose memory is busy waits for a free cycle (next section). One
+that finds no free cycle within 1024 clk_core cycles completes with
+apb_pslverr high and prdata zero.
 
 Conflicts
 ---------
@@ -391,12 +406,12 @@ MBIST_FAILURE) to their reset values. The SRAM contents are kept but unused,
 except that a reset in the middle of a self-test leaves them undefined. presetn resets the APB slave only. A reset of one
 domain alone leaves the other running:
 
-* While the core is in reset, drive and feedback samples are ignored, and an APB
-  access that needs the core completes at once with apb_pslverr high. An access
-  that was waiting for the core when rst_core_n fell completes the same way,
-  unless the core had already answered it. A
-  register write that had already crossed may have taken effect before the
-  reset cleared it.
+* While the core is in reset, drive and feedback samples are ignored. While
+  BRIDGE.CORE_READY reads 0, an APB access that needs the core completes in 2
+  pclk cycles with apb_pslverr high. An access that was waiting for the core
+  when rst_core_n fell completes the same way, unless the core had already
+  answered it. A register write that had already crossed may have taken effect
+  before the reset cleared it.
 * While the APB side is in reset, apb_pready is low, and an access that is
   presented is stretched until the reset has ended. The core keeps its
   registers and any fit. A request that had crossed to the core before presetn
@@ -410,9 +425,11 @@ rising edge of its own clock with the reset pin high. The first drive sample
 accepted after rst_core_n is the one at the third rising edge of clk_core with
 rst_core_n high, and its output leaves the drive-out register nine edges later.
 The first APB access after presetn may be set up at the third rising edge of
-pclk with presetn high. An access to a core register is accepted once
-CORE_READY is set, which takes up to four pclk cycles after the core's reset
-ends.
+pclk with presetn high. The slave starts no access before the fifth rising
+edge, so an access set up at the third or fourth edge takes two or one pclk
+cycles more than section Bridge timing gives. An access to a core register is
+accepted once CORE_READY is set, which takes up to four pclk cycles after the
+core's reset ends.
 
 Each reset must stay low for at least 10 clk_core cycles and 4 pclk cycles,
 whichever is longer (87 ns at the nominal clocks). That is long enough for the

@@ -148,9 +148,10 @@ capture. The capture always runs to the end of both windows.
 Fit
 ---
 
-A fit starts on a software trigger after a good capture, from the coefficients in
-use and from P = I. It runs NU updates on every other sample, with n = TAPS - 1 +
-2k for k = 0 to NU - 1, so that every sample n - m lies inside the window.
+A fit starts on a software trigger after a good capture, from the COEF registers
+as they stand and from P = I. It runs NU updates on every other sample, with
+n = TAPS - 1 + 2k for k = 0 to NU - 1, so that every sample n - m lies inside
+the window.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -289,7 +290,8 @@ total                                        345
 The prediction error does not depend on r, so the divider runs beside it. 256
 updates take 88,320 cycles and the refill 2,056, so the design goal is 95,000
 cycles for fit and refill together, against the required 100,000. The count
-grows with K^2: at TAPS = 3 it is about 184,000.
+grows with K^2: at TAPS = 3 it is about 184,000. At TAPS = 1 the divider sets
+the pace, and fit and refill take about 31,300 cycles.
 
 Refill
 ------
