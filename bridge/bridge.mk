@@ -20,22 +20,30 @@ $(BRIDGE_REFERENCE_DIR)/inputs.sha: $(CC_SOURCES) $(BRIDGE_PATCH) FORCE
 $(BRIDGE_REFERENCE_DIR)/sources.sha: $(BRIDGE_REFERENCE_DIR)/inputs.sha
 	rm -rf $(BRIDGE_REFERENCE_DIR)/rtl
 	cp -r $(CC_DIR)/rtl $(BRIDGE_REFERENCE_DIR)/
-	patch -s -p1 -F0 -d $(BRIDGE_REFERENCE_DIR) < $(BRIDGE_PATCH)
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(BRIDGE_REFERENCE_DIR) < $(BRIDGE_PATCH)
 	cp $< $@
 
-# the derivative's reference takes the bridge change after its own
-$(BRIDGE_T3_DIR)/reference.patch: t3/reference.patch $(BRIDGE_PATCH)
-	mkdir -p $(@D)
-	cat $^ > $@
+# the derivative's reference: one diff against release 1.3's sources with its own changes and the bridge change, so that
+# the reference applies it without offsets
+$(BRIDGE_T3_DIR)/reference.patch: $(CC_SOURCES) t3/reference.patch $(BRIDGE_PATCH)
+	rm -rf $(@D)/rediff && mkdir -p $(@D)/rediff/a $(@D)/rediff/b
+	cp -r $(CC_DIR)/rtl $(@D)/rediff/a/
+	cp -r $(CC_DIR)/rtl $(@D)/rediff/b/
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(@D)/rediff/b < t3/reference.patch
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(@D)/rediff/b < $(BRIDGE_PATCH)
+	set -o pipefail; cd $(@D)/rediff && diff -ru a/rtl b/rtl | sed -E 's#^(---|\+\+\+) ([^\t]+)\t.*#\1 \2#' > ../reference.patch.new; \
+		test $${PIPESTATUS[0]} -eq 1
+	mv $@.new $@
+	rm -rf $(@D)/rediff
 
 # release 2.1 in release 2.0's slot, with release 2.0's constraints and baseline
 BRIDGE_VARS = GATED_DIR=$(BRIDGE_DIR) GATED_EXTRA_PATCHES="$(BRIDGE_PATCH) $(BRIDGE_TB_PATCH)" GATED_DESIGN=bridge/design.json \
 	GATED_SDC=$(GATED_SDC) GATED_BASELINE=$(GATED_BASELINE) GATED_EXTRA_ENV='SRAM_HOLD_PINS="$(BRIDGE_HOLD_PINS)" CTS_NO_INVERTERS=1' \
 	GATED_PROOF_REFERENCE_SOURCES=$(BRIDGE_REFERENCE_DIR)/sources.sha GATED_PROOF_REFERENCE_DIR=$(BRIDGE_REFERENCE_DIR)/rtl \
-	GATED_PROOF_REFERENCE_FILES="$(BRIDGE_REFERENCE_FILES)"
+	GATED_PROOF_REFERENCE_FILES="$(BRIDGE_REFERENCE_FILES)" GATED_EQUIV_CASE=tests/cases/bridge_equiv/changed_cell.txt
 
 # the derivative at release 2.1: release 2.1's sources with t3/rtl.patch and t3/tb.patch
-BRIDGE_T3_VARS = $(BRIDGE_VARS) T3_DIR=$(BRIDGE_T3_DIR) T3_DESIGN=bridge/design_t3.json \
+BRIDGE_T3_VARS = $(BRIDGE_VARS) T3_DIR=$(BRIDGE_T3_DIR) T3_DESIGN=bridge/design_t3.json T3_EQUIV_CASE=tests/cases/bridge_t3_equiv/changed_cell.txt \
 	T3_POWER_SOURCES=signoff/tenino_dpd_t3_bridge T3_EXTRA_ENV='SRAM_HOLD_PINS="$(BRIDGE_HOLD_PINS)"' \
 	T3_REFERENCE_PATCH=$(BRIDGE_T3_DIR)/reference.patch
 

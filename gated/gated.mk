@@ -100,6 +100,8 @@ gated-baseline-signoff: gated-baseline
 # the final netlist proved equal to the gated rtl by a chain: the placed netlist against the rtl (gated-equiv), then the
 # final netlist against the placed one with the same job, where the registers keep their names
 # the checker found no relation between the rtl's registers and the final netlist's within 900, 1,500 and 3,000 s
+# the bad case names a cell of the layout, so a later release names its own
+GATED_EQUIV_CASE ?= tests/cases/gated_equiv/changed_cell.txt
 GATED_EQUIV_CHAIN = $(GATED_ENV) EQUIV_JOB=tools/equiv_gated.yaml EQUIV_GOLDEN=$(GATED_LAYOUT)/2_place.def \
 	EQUIV_NETLIST=$(GATED_LAYOUT)/5_final.def
 
@@ -110,7 +112,7 @@ gated-equiv-chain: gated-final
 # bad case: the final netlist with one cell's function changed must be refused
 gated-equiv-chain-case: gated-final
 	$(MAKE) $(GATED_EQUIV_CHAIN) EQUIV_DIR=$(GATED_LAYOUT)/equiv_chain_case \
-		EQUIV_CHANGE="$$(grep -v '^#' tests/cases/gated_equiv/changed_cell.txt)" equiv-netlists
+		EQUIV_CHANGE="$$(grep -v '^#' $(GATED_EQUIV_CASE))" equiv-netlists
 
 gated-equiv-final: gated-equiv gated-equiv-chain gated-equiv-chain-case
 

@@ -96,6 +96,7 @@ t3-layout-checks: t3-final
 
 # the final netlist proved equal to the rtl by the chain of release 2.0: the placed netlist against the rtl, then the final
 # netlist against the placed one, and a bad case with one cell's function changed
+T3_EQUIV_CASE ?= tests/cases/t3_equiv/changed_cell.txt
 T3_EQUIV_CHAIN = $(T3_ENV) EQUIV_JOB=tools/equiv_gated.yaml EQUIV_GOLDEN=$(T3_LAYOUT)/2_place.def \
 	EQUIV_NETLIST=$(T3_LAYOUT)/5_final.def
 
@@ -105,7 +106,7 @@ t3-equiv-chain: t3-final
 
 t3-equiv-chain-case: t3-final
 	$(MAKE) $(T3_EQUIV_CHAIN) EQUIV_DIR=$(T3_LAYOUT)/equiv_chain_case \
-		EQUIV_CHANGE="$$(grep -v '^#' tests/cases/t3_equiv/changed_cell.txt)" equiv-netlists
+		EQUIV_CHANGE="$$(grep -v '^#' $(T3_EQUIV_CASE))" equiv-netlists
 
 t3-equiv-final: t3-equiv t3-equiv-chain t3-equiv-chain-case
 
