@@ -415,7 +415,9 @@ domain alone leaves the other running:
 * While the APB side is in reset, apb_pready is low, and an access that is
   presented is stretched until the reset has ended. The core keeps its
   registers and any fit. A request that had crossed to the core before presetn
-  fell completes there whole, or not at all. The stretched access is then
+  fell completes there whole, or not at all. A memory read that was still
+  waiting for a free cycle ends at once, so the first access after presetn
+  waits for no earlier request. The stretched access is then
   carried out again after the reset, because the APB side cannot know whether
   it had crossed, so software must not rely on a COMMAND write that met
   presetn having acted exactly once.

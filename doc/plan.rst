@@ -1581,7 +1581,48 @@ request_reset      apb_reset          a write that presetn meets lands whole or 
 fit_settings       commands           LAMBDA and GNORM written during a fit leave its result
 fit_readback       fit_extremes       buffer and matrix reads during a fit leave its result
 mbist_record       tail               MBIST_FAILURE names the first read that test_mode spoils
+abandoned_read     conflicts          release 2.1: the first write after presetn takes 8 pclk
+                                      cycles behind a table read that presetn abandoned, and a
+                                      read kept through presetn ends within RB_TIMEOUT + 40
+                                      clk_core cycles
 =================  =================  ============================================================
+
+The seventh test, abandoned_read, comes with release 2.1 and fails on release
+2.0's RTL, where the write takes 424 to 427 pclk cycles and the kept read ends
+about 2,000 clk_core cycles after presetn.
+
+Release 2.1: abandoned reads and the self-test's hold margin
+------------------------------------------------------------
+
+Release 2.1 is release 2.0's design, and at TAPS = 3 the derivative's, with one
+change in the bridge. A memory read waits in state RB_REQ for a cycle in which
+its memory is free, for up to 1024 clk_core cycles. When presetn takes the
+request away before the answer, the read now ends at the next cycle with its
+answer withheld, as a read that times out does. Before, it waited out the rest
+of its time-out, so the first access after presetn could wait up to 427 pclk
+cycles, and a read that the master kept through the reset ended a second
+time-out later. RB_REQ is the only state of the sequencer that waits on
+anything but its own request. The minimum reset lengths of section Clocks and
+resets therefore hold for every handshake.
+
+The layout is a new run of release 2.0's flow, in release 2.0's slot for
+tenino_dpd and in the derivative's outline for tenino_dpd_t3, with two
+settings:
+
+* The global-route repair keeps the 0.1 ns hold margin on the self-test inputs
+  as well as on the functional ones (extra hold uncertainty on A_BIST_CLK as
+  on A_CLK), as the clock stage already does. The macros' views time every
+  A_BIST input from A_BIST_CLK, so before this the repair gave them the 0.03 ns
+  of ordinary logic.
+* tenino_dpd's tree is built from buffers alone. On release 2.1's netlist the
+  tree builder otherwise used inverter pairs, ten levels deep, and clk_core
+  arrived up to 1.65 ns, past release 1.3's window of 1.06 to 1.49 ns.
+
+Every SRAM input pin of both ports must hold at least 0.1 ns at the fast
+corner, read on the hand-off's timing netlist and fast parasitics with the
+function-mode constraints. The hand-off read-back must give at least +0.10 ns
+of setup and no negative hold, at the slow and at the fast corner, in both
+modes.
 
 Three-tap derivative
 --------------------

@@ -14,6 +14,23 @@ tenino_dpd,setup_slack_ns,0.445332
 tenino_dpd,synth_cells,38320
 tenino_dpd,timed_endpoints,27920
 tenino_dpd,wire_length_um,3.1893e+06
+tenino_dpd-bridge,bench_fit_cycles,90433
+tenino_dpd-bridge,bench_latency_cycles,9
+tenino_dpd-bridge,bench_mbist_cycles,10248
+tenino_dpd-bridge,cell_area_um2,657058
+tenino_dpd-bridge,core_area_um2,2.20278e+06
+tenino_dpd-bridge,die_area_um2,2.28614e+06
+tenino_dpd-bridge,excepted_endpoints,9558
+tenino_dpd-bridge,exceptions,22
+tenino_dpd-bridge,hold_slack_ns,0.079029
+tenino_dpd-bridge,max_delays_ns,76.085
+tenino_dpd-bridge,multicycles,0
+tenino_dpd-bridge,period_ns,8.695
+tenino_dpd-bridge,power_mw,21.9746
+tenino_dpd-bridge,setup_slack_ns,0.422072
+tenino_dpd-bridge,synth_cells,34453
+tenino_dpd-bridge,timed_endpoints,29204
+tenino_dpd-bridge,wire_length_um,3.1486e+06
 tenino_dpd-capture_clear,bench_fit_cycles,90433
 tenino_dpd-capture_clear,bench_latency_cycles,9
 tenino_dpd-capture_clear,bench_mbist_cycles,10248
