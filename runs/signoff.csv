@@ -99,3 +99,20 @@ tenino_dpd_t3,setup_slack_ns,0.249562
 tenino_dpd_t3,synth_cells,45403
 tenino_dpd_t3,timed_endpoints,36439
 tenino_dpd_t3,wire_length_um,4.17802e+06
+tenino_dpd_t3-bridge,bench_fit_cycles,182951
+tenino_dpd_t3-bridge,bench_latency_cycles,9
+tenino_dpd_t3-bridge,bench_mbist_cycles,10248
+tenino_dpd_t3-bridge,cell_area_um2,868397
+tenino_dpd_t3-bridge,core_area_um2,2.72417e+06
+tenino_dpd_t3-bridge,die_area_um2,2.81676e+06
+tenino_dpd_t3-bridge,excepted_endpoints,11906
+tenino_dpd_t3-bridge,exceptions,22
+tenino_dpd_t3-bridge,hold_slack_ns,0.068266
+tenino_dpd_t3-bridge,max_delays_ns,76.085
+tenino_dpd_t3-bridge,multicycles,0
+tenino_dpd_t3-bridge,period_ns,8.695
+tenino_dpd_t3-bridge,power_mw,27.8418
+tenino_dpd_t3-bridge,setup_slack_ns,0.223745
+tenino_dpd_t3-bridge,synth_cells,45283
+tenino_dpd_t3-bridge,timed_endpoints,36439
+tenino_dpd_t3-bridge,wire_length_um,4.13258e+06
