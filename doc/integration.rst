@@ -73,9 +73,10 @@ are not in the views.
 The block is signed off with the platform's copy of the kit's standard-cell
 Liberty (release 0.1.3). It was laid out, and its views were written, with the
 kit's own release 0.1.4, which is 2 to 3% slower. ``make handoff``
-reads the constraints back against release 0.1.4 on the timing netlist, which
-leaves 0.18 ns of setup slack where sign-off's library leaves 0.45 ns (run
-010). The layout's last repair times setup on the kit's release with the
+reads the constraints back against release 0.1.4 on the timing netlist, at the
+slow and at the fast corner, and fails below +0.10 ns of setup or below 0 of
+hold. At the slow corner release 1.1's layout left 0.18 ns of setup slack
+there where sign-off's library leaves 0.45 ns (run 010). The layout's last repair times setup on the kit's release with the
 slow corner's capacitance, as the read-back does.
 The chip should time the block with the library that it uses for its own cells.
 
@@ -201,8 +202,8 @@ other. Each has its own tree inside the block, built from its pin. In mode
 shift both run at 40 ns (25 MHz). The insertion delay is the mean latency from
 the clock pin to the clock pins of the block's registers, with the SRAM macros
 and clock gates left out, and the range in brackets covers every register and
-SRAM clock pin. The figures come from the hand-off latency reports of run 012,
-with the 5% derates and without a driving cell on the clock pin.
+SRAM clock pin. The figures come from the hand-off latency reports of release
+2.1 (run 039), with the 5% derates and without a driving cell on the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -213,12 +214,15 @@ with the 5% derates and without a driving cell on the clock pin.
      - insertion delay, fast corner
    * - clk_core
      - south edge, middle
-     - 1.30 ns (1.06 to 1.49)
-     - 0.55 ns (0.43 to 0.63)
+     - 1.29 ns (1.06 to 1.48)
+     - 0.54 ns (0.46 to 0.63)
    * - pclk
      - south edge, east end of the APB pins
-     - 0.59 ns (0.51 to 0.64)
-     - 0.26 ns (0.22 to 0.29)
+     - 0.76 ns (0.64 to 0.82)
+     - 0.33 ns (0.27 to 0.36)
+
+Every release since 1.2 keeps clk_core's range within 1.06 to 1.49 ns at the
+slow corner, release 1.3's, so the chip's clock balance holds for each.
 
 The port budgets count from the mean arrival of the clock at the port
 registers. Every register on a port path is clocked within
@@ -338,22 +342,24 @@ Scan
 
 The block has eight mux-scan chains, and no chain mixes clocks. Chain k runs
 from scan_in[k] to scan_out[k], both in the clock channel on the south edge.
-The hand-off is release 2.0, and the flops of each chain are:
+The hand-off is release 2.1, whose chains hold as many flops as release
+2.0's:
 
-=======  ========  =====================  ==============================
-chain    clock     release 2.0 (run 027)  releases 1.2 and 1.3 (run 012)
-=======  ========  =====================  ==============================
-0        clk_core  645                    636
-1        clk_core  645                    636
-2        clk_core  645                    653
-3        clk_core  646                    663
-4        clk_core  645                    656
-5        clk_core  645                    637
-6        clk_core  646                    636
-7        pclk      82                     82
-=======  ========  =====================  ==============================
+=======  ========  =========================  ==============================
+chain    clock     releases 2.0 and 2.1       releases 1.2 and 1.3 (run 012)
+                   (runs 027, 039)
+=======  ========  =========================  ==============================
+0        clk_core  645                        636
+1        clk_core  645                        636
+2        clk_core  645                        653
+3        clk_core  646                        663
+4        clk_core  645                        656
+5        clk_core  645                        637
+6        clk_core  646                        636
+7        pclk      82                         82
+=======  ========  =========================  ==============================
 
-Release 2.0's layout splits the rising-edge flops of each clock into its
+The layouts of releases 2.0 and 2.1 split the rising-edge flops of each clock into its
 chains by position, west to east. The layout of release 1.1 did the same with
 636 flops in each of chains 0 to 6, and the self-test of release 1.2 stitched
 its 67 flops into the nearest chain of clk_core. Each chain runs north up the
@@ -362,7 +368,7 @@ west half of its strip and back south down the east half, in bands 40 um high.
 In every release since 1.2, chain 3 starts with the falling-edge register of
 A_BIST_EN (u_mbist.bist_on), which takes scan_in[3] half a cycle before the
 chain's first rising-edge flop and adds no shift. Chain 3 therefore shifts in
-645 cycles in release 2.0 and in 662 cycles in releases 1.2 and 1.3, and every
+645 cycles in releases 2.0 and 2.1 and in 662 cycles in releases 1.2 and 1.3, and every
 other chain in one cycle per flop. scan_in[3] must settle before the falling
 edge of the shift clock.
 
@@ -551,21 +557,44 @@ place: the outline (3,024.00 x 756.00 um), every pin's layer, side and
 position, the pin order and the supply straps are release 1.3's, and its
 sign-off holds them against release 1.3's final DEF.
 
-The chip now takes release 2.0's views, which replace release 1.3's in the
-same slot: the GDS, the LEF, the timing models of both modes at both corners,
-the timing and LVS netlists with the CDL, the SPEF of each corner and the
-constraints of both modes, with the names of section Views. ``make handoff``
-writes them to build/gated/layout/handoff.
+Release 2.0's views replace release 1.3's in the same slot, and release 2.1's
+replace them in turn: the GDS, the LEF, the timing models of both modes at
+both corners, the timing and LVS netlists with the CDL, the SPEF of each corner
+and the constraints of both modes, with the names of section Views. ``make
+handoff`` writes release 2.0's to build/gated/layout/handoff.
 
 The pins, the LEF's pin layers and shapes and the supply straps are release
 1.3's, so the chip's floorplan, routing and supply feed stay as they are. The
 block was placed and stitched again, so the views differ from release 1.3's in
 the netlists, the parasitics, the timing models' arcs, the constraints'
 reference register and the scan chains (section Scan).
-Read back on the kit's Liberty with the hand-off constraints, the block has
-+0.17 ns of setup and +0.19 ns of hold (run 027). The spare cells are release
+Read back on the kit's Liberty with the hand-off constraints of mode func, the
+block has +0.17 ns of setup and +0.19 ns of hold at the slow corner (run 027),
+and +0.04 ns of hold at the fast corner (run 038). The spare cells are release
 1.1's set, placed again after the new placement, so their places differ from
 release 1.3's.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's design with one change in the bridge, a memory
+read that presetn abandoned ends at once (the specification, section Release
+2.1). It drops into release 2.0's place, which is release 1.3's, and its
+sign-off holds the outline, pins, pin order and straps against release 2.0's
+final DEF. The chip takes release 2.1's views in the same slot, with the same
+names. ``make bridge-gated-handoff`` (and ``make handoff``) writes them to
+build/bridge/layout/handoff.
+
+The block was laid out again, so the netlists, the parasitics, the timing
+models' arcs and the constraints' reference register differ from release
+2.0's, and the spare cells stand in other places. The scan chains hold as many
+flops as release 2.0's and chain 3 still starts with the falling-edge register
+(section Scan). Read back on the kit's Liberty with the hand-off constraints,
+mode func has +0.13 ns of setup and +0.23 ns of hold at the slow corner and
++1.61 ns and +0.06 ns at the fast corner, and mode shift +4.32 ns and
++0.23 ns at the slow corner and +7.88 ns and +0.06 ns at the fast one (run
+039). Every SRAM input pin holds at least 0.17 ns at the fast corner on these
+views.
 
 Fill and density
 ----------------
@@ -587,8 +616,12 @@ registers that depend on TAPS are listed in the interface specification.
 names of section Views, tenino_dpd replaced by tenino_dpd_t3. That is also the
 name of the cell in the GDS, the LEF macro and the Liberty cell, so that both
 blocks can stand in one library.
-The derivative is released from commit 85d5104 (run record 037), and the
-figures below come from that release run's layout and views.
+The derivative was first released from commit 85d5104 (run record 037), and
+its release 2.1, with the bridge change of tenino_dpd's release 2.1, from
+commit fdbb02c (run record 039). The chip takes release 2.1's views, written to
+build/bridge_t3/layout/handoff, and the figures below are release 2.1's. Its
+sign-off holds the outline, pins and pin order against the first release's
+final DEF.
 
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -623,27 +656,35 @@ pin, and the mean covers the port registers, from which the budgets count.
      - insertion delay, slow corner
      - insertion delay, fast corner
    * - clk_core
-     - 1.78 ns (1.53 to 1.98)
-     - 0.78 ns (0.67 to 0.88)
+     - 1.87 ns (1.61 to 2.10)
+     - 0.82 ns (0.71 to 0.92)
    * - pclk
-     - 0.86 ns (0.71 to 0.92)
-     - 0.36 ns (0.30 to 0.39)
+     - 0.94 ns (0.80 to 1.00)
+     - 0.40 ns (0.34 to 0.43)
+
+Release 2.1's clk_core arrives 0.08 ns later on average than the first
+release's (1.78 ns at the slow corner, 0.78 ns at the fast), and pclk 0.08 ns
+later (0.86 ns), so a chip balanced to the first release's views must take
+these figures.
 
 The port budgets, the modes, the reset timing and the drivers and loads that
 the sign-off assumes are tenino_dpd's (section Clocks and port timing), since
 the derivative is built from the same constraints. The Liberty views include
 the insertion delay in their arcs, so the chip's tree should bring clk_core to
 the block's pin earlier than to the chip's registers on the drive interfaces, by
-about 1.8 ns at the slow corner. The port registers stand within 2% of the
+about 1.9 ns at the slow corner. The port registers stand within 2% of the
 period of the clock's mean arrival. Read back against the kit's Liberty on the
-timing netlist, the func views have +0.15 ns of setup and +0.23 ns of hold, and
-the shift views +3.80 ns and +0.23 ns.
+timing netlist, mode func has +0.15 ns of setup and +0.19 ns of hold at the
+slow corner and +1.56 ns and +0.04 ns at the fast corner, and mode shift
++3.15 ns and +0.19 ns at the slow corner and +7.45 ns and +0.04 ns at the fast
+one (run 039). Every SRAM input pin holds at least 0.10 ns at the fast corner
+on these views (+0.106 ns at the worst, A_WEN of the matrix).
 
 Scan chains
 ~~~~~~~~~~~
 
 The chains are stitched as in release 2.0 (section Scan), on the derivative's
-own placement. Chain 5 starts with the falling-edge register of A_BIST_EN
+own placement, and both of its releases have the chains below. Chain 5 starts with the falling-edge register of A_BIST_EN
 (u_mbist.bist_on), which takes scan_in[5] half a cycle before the chain's first
 rising-edge flop and adds no shift. scan_in[5] must therefore settle before the
 falling edge of the shift clock.

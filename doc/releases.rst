@@ -1,8 +1,8 @@
 tenino_dpd releases
 ===================
 
-tenino_dpd has been released five times, every release in the same slot of the
-chip with release 1.0's outline and pins. Release 2.0 is the hand-off. Each
+tenino_dpd has been released six times, every release in the same slot of the
+chip with release 1.0's outline and pins. Release 2.1 is the hand-off. Each
 release is a commit, and a clean checkout of it rebuilds its layout (section
 Rebuilding a release).
 
@@ -14,7 +14,8 @@ below lists, run in ``make signoff``.
 =======  =======  ===========  ==============================================================
 release  commit   release run  state
 =======  =======  ===========  ==============================================================
-2.0      b07533d  027          signed off, the hand-off (record 027)
+2.1      fdbb02c  039          signed off, the hand-off (record 039)
+2.0      b07533d  027          signed off (record 027); keeps an abandoned read (section 2.1)
 1.3      e9f4020  018          signed off (records 018, 027)
 1.2      8deb842  016          not signed off at a release, mutants 25 of 30 (records 016, 027)
 1.1      534cbc0  011          signed off (records 011, 027)
@@ -22,7 +23,8 @@ release  commit   release run  state
 =======  =======  ===========  ==============================================================
 
 The three-tap derivative tenino_dpd_t3, a block of its own for another chip,
-was released from commit 85d5104 (record 037) and signed off at a release. Its
+was released from commit 85d5104 (record 037), and again with release 2.1's
+change from commit fdbb02c (record 039), each signed off at a release. Its
 targets and results are in ``README.md`` (section Three-tap derivative), its
 picture and open items in section Three-tap derivative below, and its outline,
 pins and clock arrival in ``doc/integration.rst``. It is built from
@@ -30,6 +32,78 @@ release 2.0's assembled sources with ``t3/rtl.patch`` and ``t3/tb.patch`` in
 ``build/t3/``, and ``make t3-signoff`` runs its layout, every project check of
 release 2.0 on it with their failing cases, the proof for its mutant 34 and
 ``signoff/tenino_dpd_t3.toml``.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's design with one change in the bridge: a memory
+read that presetn abandoned ends at once instead of waiting out its time-out
+(``doc/plan.rst``, section Release 2.1). Release 2.0 and the derivative's first
+release keep such a read for up to 1024 clk_core cycles, so the first access
+after presetn can wait up to 427 pclk cycles and a read that the master keeps
+through the reset ends a second time-out later. Release 2.1 has two tops:
+tenino_dpd in release 2.0's slot, which is release 1.3's, with release 2.0's
+outline, pins, pin order and straps, and tenino_dpd_t3 in the derivative's
+outline with its first release's pins. Both are new layouts from RTL, and no
+ECO or metal change was made.
+
+Both are built by the make rules of release 2.0 and of the derivative with the
+variables of ``bridge/bridge.mk``: ``bridge/rtl.patch`` and ``bridge/tb.patch``
+on release 2.0's assembled sources in ``build/bridge/``, the derivative's
+patches on those in ``build/bridge_t3/``, the hold margin on the self-test
+inputs at the global-route repair, and for tenino_dpd a tree of buffers alone.
+``make bridge-signoff`` and ``make bridge-t3-signoff`` run each top's layout,
+every project check of its earlier release with their failing cases, the
+hand-off read-back cases, the SRAM input hold check with its case, and
+``signoff/tenino_dpd_bridge.toml`` or ``signoff/tenino_dpd_t3_bridge.toml``.
+Each configuration includes its earlier release's locked limits and goals and
+freezes the outline, pins and pin order against that release's final DEF.
+``make bridge-gated-TARGET`` and ``make bridge-t3-TARGET`` run any target of
+the earlier release's rules on release 2.1's copy. ``make ci`` runs the lock,
+design and bench checks of both.
+
+The layout work is record 038 and the release run record 039, which ran
+tenino_dpd from a clean checkout of 9290a87 and tenino_dpd_t3 from one of
+fdbb02c. The second adds only the derivative's sign-off row, record 038 and
+its pictures, so a clean checkout of fdbb02c rebuilds both tops. Changes and
+gains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - change
+     - gain
+   * - an abandoned read ends at once in RB_REQ (``bridge/rtl.patch``)
+     - the first write after presetn takes 8 pclk cycles behind an abandoned
+       table read (424 to 427 before); a read kept through presetn ends 1,044
+       to 1,046 clk_core cycles after it (2,003 to 2,005 before)
+   * - follow-on test abandoned_read in the conflicts run
+     - fails on release 2.0's and the derivative's RTL, passes on release
+       2.1's at TAPS = 2 and 3
+   * - global-route hold repair with the 0.1 ns margin on A_BIST inputs too
+     - every SRAM input pin at 0.1 ns or more at the fast corner on both
+       layouts; release 2.0's layout has two pins under it
+   * - tenino_dpd's clock tree of buffers alone
+     - clk_core at 1.061 to 1.479 ns inside release 1.3's 1.06 to 1.49 ns,
+       where the builder's inverter tree reached 1.65 ns
+   * - hand-off read-back at both corners, judged against +0.10 ns of setup
+       and 0 of hold, with two failing cases
+     - a rebuild that misses the hand-off's bars fails ``make handoff``
+
+Open items of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 2.0's open items stand for tenino_dpd at release 2.1, and the
+  derivative's for tenino_dpd_t3, with the figures of record 039.
+* clk_core's arrivals stand 1 ps above the bottom of release 1.3's window and
+  11 ps under its top on tenino_dpd, and 3 ps under the derivative's 2.10 ns on
+  tenino_dpd_t3 (record 038).
+* The abandoned-read test meets each read at one point of its life and reads
+  table 0 only, and its bounds hold at the nominal clocks (record 038).
+* The routed repair aims at 0.03 ns of hold at every end, so it can take an
+  SRAM input below the 0.1 ns margin, as on release 2.0's layout; the SRAM
+  hold check catches that on the hand-off's views.
 
 Release 2.0
 -----------
@@ -501,7 +575,9 @@ release 1.3's under ``build/gated/``. Its bench is ``tb/dpd_tb_pkg.sv`` and
 ``tb/tenino_dpd_tb.sv`` with ``eco/mbist/tb.patch``,
 ``eco/capture_clear/tb.patch`` and ``gated/tb.patch`` applied in that order,
 with the plusarg sets of ``gated/design.json`` and the workload files under
-``tests/cases/``.
+``tests/cases/``. Release 2.1's changes, ``bridge/rtl.patch`` and
+``bridge/tb.patch``, are not locked; make applies them after release 2.0's
+under ``build/bridge/``.
 
 Rebuilding a release
 --------------------
@@ -515,7 +591,9 @@ Release 1.2 is the commit 8deb842 (record 016), release 1.1 the commit
 ``make handoff`` writes its views. In the current commit, ``make signoff``
 also rebuilds releases 1.1 and 1.2 first, in ``build/tenino_dpd/`` and
 ``build/mbist/layout/``, from the same scripts. Release 1.3 is rebuilt as
-section Release 1.3 gives.
+section Release 1.3 gives. Release 2.1 is rebuilt, with the earlier layouts
+that its frozen checks read, by ``make bridge-signoff`` and ``make
+bridge-t3-signoff`` (record 039).
 
 Items still open from releases 1.1 to 1.3
 -----------------------------------------
@@ -581,6 +659,18 @@ Its released sources, ``t3/rtl.patch``, ``t3/tb.patch``, ``t3/design.json``,
 ``t3/reference.patch``, ``t3/mutants/equivalent.tsv`` and every file under
 ``tests/cases/t3/``, are locked beside release 2.0's.
 
+Its release 2.1 is release 2.1's RTL with the same patches, laid out again in
+the same outline with the same pins (section Release 2.1, ``make
+bridge-t3-signoff``). The release run of record 039 (a clean checkout of
+fdbb02c) gave SIGNOFF PASS for ``signoff/tenino_dpd_t3_bridge.toml`` with
+31 checks, with every project check of the derivative and their failing
+cases, the hand-off read-back cases and the SRAM hold check. Its targets and
+results are the derivative's table in ``README.md``, and its picture is
+``runs/038-layout-t3.png``:
+
+.. image:: ../runs/038-layout-t3.png
+   :alt: layout of tenino_dpd_t3, release 2.1
+
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -603,6 +693,7 @@ Open items of the derivative
   2, a failure), so its committed failing case is a cell in front of a macro's
   pins (record 031).
 * The insertion window of 0.50 to 2.10 ns was not derived again for the
-  derivative, and its latest arrival, 1.980 ns, stands 0.12 ns inside it
-  (record 034).
+  derivative. Its first release's latest arrival, 1.980 ns, stands 0.12 ns
+  inside it (record 034), and release 2.1's, 2.097 ns, 3 ps inside it
+  (record 038).
 * The kit's density rules are not run (no metal fill), as for every release.

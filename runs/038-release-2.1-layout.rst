@@ -162,7 +162,7 @@ figure                     first release    release 2.1
 setup, slow corner         +0.250 ns        +0.224 ns
 hold, fast corner          +0.056 ns        +0.068 ns
 logic cells / synthesis    44,123 / 45,403  44,187 / 45,283
-cell area                  857,005 um2      868,400 um2
+cell area                  857,005 um2      868,397 um2
 power at the workload      27.62 mW         27.84 mW
 clk_core insertion         1.531 to 1.980   1.613 to 2.097
 mutants at a release       26 of 30         26 of 30

@@ -39,6 +39,10 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 031    9c5ffeb  sign-off    +0.269    0         +0.065     7 tracks       0      874,133
 033    ff9c68c  release     +0.269    0         +0.065     7 tracks       0      874,133
 037    85d5104  release     +0.250    0         +0.056     53 tracks      0      857,005
+038a   33412a4  sign-off    +0.422    0         +0.079     171 tracks     0      657,058
+038b   33412a4  sign-off    +0.224    0         +0.068     47 tracks      0      868,397
+039a   9290a87  release     +0.422    0         +0.079     171 tracks     0      657,058
+039b   fdbb02c  release     +0.224    0         +0.068     47 tracks      0      868,397
 =====  =======  ==========  ========  ========  =========  =============  =====  ===========
 
 (1) Synthesis's own estimate met 8.695 ns with 0.16 ns to spare at TAPS = 2.
@@ -49,6 +53,7 @@ run    commit   stage       WNS (ns)  TNS (ns)  hold (ns)  overflow       DRC   
 (6) The first form of the gated RTL, not committed (record 021).
 (7) The derivative tenino_dpd_t3 at TAPS = 3 (records 028 to 031); synthesis's estimate met 8.695 ns with 0.05 ns to spare.
 (8) 9c5ffeb's RTL and scripts, with the derivative's bit slices and clock root as they stood before record 030's findings.
+(9) Release 2.1: a and b are tenino_dpd and tenino_dpd_t3 (records 038 and 039).
 
 Records 020, 022, 025, 026, 034, 035 and 036 decided a measurement, clock-tree trials, the bench, the equivalence and a mutant, and have no row of their own (the layout of 034 is the one that 037 signed off). The global-route figure of 023, 024 and 027 was read from the rebuilt layout's route log, the same DEF.
 
@@ -151,3 +156,11 @@ Records:
 * 037-t3-release.rst: make signoff --release from a clean checkout of
   85d5104: releases 1.1, 1.3 and 2.0 and tenino_dpd_t3 pass, 1.2 fails only its
   listed mutants row; every DEF as before; the derivative is released
+* 038-release-2.1-layout.rst: release 2.1 of both tops, an abandoned read
+  ended at once with its bench test, the self-test inputs' hold margin at
+  global route, a clock tree of buffers alone, the read-back judged at both
+  corners and every SRAM input's hold (the two 038-sram-hold files); pictures
+  038-layout.png and 038-layout-t3.png
+* 039-release-2.1.rst: make bridge-signoff and bridge-t3-signoff with
+  --release from clean checkouts; both tops pass and release 2.1 becomes the
+  hand-off
