@@ -155,9 +155,9 @@ place-and-route, simulation and equivalence tools of `tools/README.rst`.
 release the lock, design, bench and mutants checks, its layout through global
 placement with the placed netlist's equivalence, the early sign-off and the
 floorplan and scan checks. The releases' other checks run in `make signoff`
-(`doc/releases.rst`). CI passed in 15 minutes 58 seconds at four threads in a
-clean clone of fdbb02c with an empty HOME, while two release runs shared the
-machine. A configuration is signed off only when
+(`doc/releases.rst`). CI passed in 10 minutes 19 seconds at four threads in a
+clean clone of e231cd3 with an empty HOME (15 minutes 58 seconds for fdbb02c
+while two release runs shared the machine). A configuration is signed off only when
 `signoff` gives SIGNOFF PASS for it.
 
 ## Documents
