@@ -362,7 +362,7 @@ chain    clock     releases 2.0 and 2.1       releases 1.2 and 1.3 (run 012)
 The layouts of releases 2.0 and 2.1 split the rising-edge flops of each clock into its
 chains by position, west to east. The layout of release 1.1 did the same with
 636 flops in each of chains 0 to 6, and the self-test of release 1.2 stitched
-its 67 flops into the nearest chain of clk_core. Each chain runs north up the
+its 65 flops into the nearest chain of clk_core. Each chain runs north up the
 west half of its strip and back south down the east half, in bands 40 um high.
 
 In every release since 1.2, chain 3 starts with the falling-edge register of
@@ -404,7 +404,8 @@ Procedure
 #. Read MBIST_STATUS and MBIST_FAILURE.
 
 The test takes 10,248 clk_core cycles from the acceptance of START until DONE
-is set, 89.1 us at 115 MHz, plus the APB accesses, each of 6 or 7 pclk cycles.
+is set, 89.1 us at 115 MHz, plus the APB accesses, whose lengths the interface
+specification gives in section Bridge timing.
 Drive and feedback samples may keep flowing, and the drive path passes them
 through unchanged while the test runs.
 

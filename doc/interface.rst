@@ -191,12 +191,16 @@ clocks decides between them.
 =======================================  ====================================
 access                                   pclk cycles
 =======================================  ====================================
-ID or BRIDGE, read or write              2, or 3 right after an access that
-                                         crossed the bridge
+ID or BRIDGE, read or write              2
 register access, or an access that ends  6 or 7
 in an address error
 memory read, memory free                 7 or 8
 =======================================  ====================================
+
+The slave starts an access only once the core has dropped its acknowledge of
+the previous one, so an access set up in the cycle right after an access that
+crossed the bridge takes up to two pclk cycles more than the table gives, and
+one set up after one idle cycle up to one more.
 
 A memory read whose memory is busy waits for a free cycle (next section). One
 that finds no free cycle within 1024 clk_core cycles completes with

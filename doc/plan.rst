@@ -1566,11 +1566,11 @@ A final netlist with one cell's function changed must be refused.
 Testbench
 ~~~~~~~~~
 
-Six tests are added to release 1.3's testbench, each after the tests of one
+Seven tests are added to release 1.3's testbench, each after the tests of one
 existing plusarg set, because a bench may have no more than 12 runs. A
 follow-on test is named by ``+then=NAME``, starts from both resets asserted
-together, and relies on no memory contents. Each also passes on release 1.3's
-RTL, because the function at the ports is the same.
+together, and relies on no memory contents. The first six also pass on release
+1.3's RTL, because the function at the ports is the same.
 
 =================  =================  ============================================================
 test               after              checks
